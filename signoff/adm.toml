@@ -1,0 +1,39 @@
+include = ["signoff/adm.limits.toml", "signoff/adm-$variant.toml"]
+name = "adm-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/adm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/adm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/adm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[inserted]]
+hold = { tst_se = 0, tst_mode = 0 }
+ports = ["tst_so*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
