@@ -1,0 +1,336 @@
+module port_fifo #(
+    parameter READ_MODE = 0
+) (
+    input         wr_clk,
+    input         store_clk,
+    input         wr_rst_n,
+    input         wr_en,
+    input  [35:0] wr_data,
+    output        wr_hyperframe,
+    output [5:0]  wr_fill,
+    input         rd_clk,
+    input         rd_rst_n,
+    input         rd_en,
+    input         rd_hyperframe,
+    output [35:0] rd_data,
+    output [5:0]  rd_count,
+    output        rd_peer_reset
+);
+
+    localparam READ_CORE  = 0;
+    localparam READ_UP_TX = 1;
+    localparam READ_DN_TX = 2;
+
+    // the TX start waits 32 word cycles from the RX K28.5 word on the pins
+    localparam [4:0] START_DELAY = 5'd29;
+
+    function [5:0] gray_to_bin;
+        input [5:0] gray;
+        integer bit_index;
+        begin
+            gray_to_bin[5] = gray[5];
+            for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1)
+                gray_to_bin[bit_index] = gray_to_bin[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    // write half
+    wire         wr_peer_run;
+    wire         wr_clear;
+    wire [5:0]   rptr_gray_sync;
+    wire         full;
+    wire         write;
+    wire [5:0]   wptr_next;
+    wire         k28_5_in;
+    reg  [5:0]   wr_rptr_q;
+    reg  [5:0]   wptr_q;
+    reg  [5:0]   wptr_gray_q;
+    reg          hyperframe_q;
+    wire         wr_accept;
+    wire [1151:0] mem_flat;
+    wire [5:0]   wr_rptr_bin;
+    reg  [5:0]   rptr_gray_q;
+
+    sync_2ff u_sync_rd_rst (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rd_rst_n),
+        .q     (wr_peer_run)
+    );
+
+    assign wr_clear = ~wr_peer_run;
+
+    sync_2ff #(.WIDTH(6)) u_sync_rptr (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rptr_gray_q),
+        .q     (rptr_gray_sync)
+    );
+
+    assign wr_rptr_bin = gray_to_bin(rptr_gray_sync);
+    assign full = (wptr_q[5] != wr_rptr_q[5]) && (wptr_q[4:0] == wr_rptr_q[4:0]);
+    assign k28_5_in = wr_data[35] & (wr_data[31:24] == 8'hBC);
+    assign write = wr_en & ~full & ~wr_clear & wr_accept;
+    assign wptr_next = wptr_q + {5'd0, write};
+
+    // The downstream TX half takes no word after a clear or a lost word until
+    // the next hyperframe start, so its port half never starts inside a frame.
+    // The core keeps framing through a downstream reset.
+    generate
+        if (READ_MODE != READ_DN_TX) begin : g_any_accept
+            assign wr_accept = 1'b1;
+        end else begin : g_frame_accept
+            reg framed_q;
+
+            assign wr_accept = framed_q | k28_5_in;
+
+            always @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n)
+                    framed_q <= 1'b0;
+                else if (wr_clear || (wr_en && full))
+                    framed_q <= 1'b0;
+                else if (write)
+                    framed_q <= 1'b1;
+            end
+        end
+    endgenerate
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_rptr_q <= 6'd0;
+        end else begin
+            wr_rptr_q <= wr_rptr_bin;
+        end
+    end
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wptr_q <= 6'd0;
+            wptr_gray_q <= 6'd0;
+            hyperframe_q <= 1'b0;
+        end else if (wr_clear) begin
+            wptr_q <= 6'd0;
+            wptr_gray_q <= 6'd0;
+            hyperframe_q <= 1'b0;
+        end else begin
+            wptr_q <= wptr_next;
+            wptr_gray_q <= wptr_next ^ {1'b0, wptr_next[5:1]};
+            hyperframe_q <= wr_en & k28_5_in;
+        end
+    end
+
+    assign wr_hyperframe = hyperframe_q;
+
+    // storage
+    // The rows run on their own tree of the write clock, so that the port
+    // domains have flops in every scan group.
+    genvar row;
+    generate
+        for (row = 0; row < 32; row = row + 1) begin : g_row
+            reg [35:0] word_q;
+
+            always @(posedge store_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n)
+                    word_q <= 36'd0;
+                else if (write && (wptr_q[4:0] == row))
+                    word_q <= wr_data;
+            end
+
+            assign mem_flat[row*36 +: 36] = word_q;
+        end
+    endgenerate
+
+    // read half
+    wire        rd_peer_run;
+    wire        rd_clear;
+    wire [5:0]  wptr_gray_sync;
+    wire [5:0]  count;
+    wire        read;
+    wire [35:0] head;
+    reg  [5:0]  rd_wptr_q;
+    reg  [5:0]  rptr_q;
+    reg  [35:0] data_q;
+    wire [5:0]  rptr_next;
+    wire [5:0]  rd_wptr_bin;
+
+    sync_2ff u_sync_wr_rst (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_rst_n),
+        .q     (rd_peer_run)
+    );
+
+    assign rd_clear = ~rd_peer_run;
+
+    sync_2ff #(.WIDTH(6)) u_sync_wptr (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wptr_gray_q),
+        .q     (wptr_gray_sync)
+    );
+
+    assign rd_wptr_bin = gray_to_bin(wptr_gray_sync);
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_wptr_q <= 6'd0;
+        end else begin
+            rd_wptr_q <= rd_wptr_bin;
+        end
+    end
+
+    assign count = rd_wptr_q - rptr_q;
+    assign head = mem_flat[rptr_q[4:0]*36 +: 36];
+    assign rptr_next = rptr_q + {5'd0, read};
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rptr_q <= 6'd0;
+            rptr_gray_q <= 6'd0;
+        end else if (rd_clear) begin
+            rptr_q <= 6'd0;
+            rptr_gray_q <= 6'd0;
+        end else begin
+            rptr_q <= rptr_next;
+            rptr_gray_q <= rptr_next ^ {1'b0, rptr_next[5:1]};
+        end
+    end
+
+    assign rd_data = data_q;
+    assign rd_count = count;
+    assign rd_peer_reset = rd_clear;
+
+    generate
+        if (READ_MODE == READ_CORE) begin : g_core_read
+
+            assign read = rd_en & (count != 6'd0) & ~rd_clear;
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n)
+                    data_q <= 36'd0;
+                else if (rd_clear)
+                    data_q <= 36'd0;
+                else if (read)
+                    data_q <= head;
+            end
+
+            assign wr_fill = 6'd0;
+
+        end else if (READ_MODE == READ_UP_TX) begin : g_up_tx_read
+
+            localparam [1:0] WAIT = 2'd0;
+            localparam [1:0] DELAY = 2'd1;
+            localparam [1:0] RUN = 2'd2;
+
+            reg [1:0] state_q;
+            reg [4:0] delay_q;
+            wire      due;
+
+            assign due = (state_q == RUN) | ((state_q == DELAY) & (delay_q == 5'd0));
+            assign read = due & (count != 6'd0) & ~rd_clear;
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    state_q <= WAIT;
+                    delay_q <= 5'd0;
+                end else if (rd_clear) begin
+                    state_q <= WAIT;
+                    delay_q <= 5'd0;
+                end else begin
+                    case (state_q)
+                        WAIT: begin
+                            if (rd_hyperframe) begin
+                                state_q <= DELAY;
+                                delay_q <= START_DELAY;
+                            end
+                        end
+                        DELAY: begin
+                            if (delay_q != 5'd0)
+                                delay_q <= delay_q - 5'd1;
+                            else if (read)
+                                state_q <= RUN;
+                            else
+                                state_q <= WAIT;
+                        end
+                        default: begin
+                            if (!read)
+                                state_q <= WAIT;
+                        end
+                    endcase
+                end
+            end
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n)
+                    data_q <= 36'd0;
+                else if (read)
+                    data_q <= head;
+                else
+                    data_q <= 36'd0;
+            end
+
+            assign wr_fill = 6'd0;
+
+        end else if (READ_MODE == READ_DN_TX) begin : g_dn_tx_read
+
+            reg        run_q;
+            reg  [5:0] fill_q;
+            reg        fill_toggle_q;
+            wire       start;
+            wire       fill_toggle_sync;
+            reg        fill_toggle_seen_q;
+            reg  [5:0] wr_fill_q;
+
+            assign start = ~run_q & (count >= 6'd2) & ~rd_clear;
+            assign read = (start | run_q) & (count != 6'd0) & ~rd_clear;
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    run_q <= 1'b0;
+                    fill_q <= 6'd0;
+                    fill_toggle_q <= 1'b0;
+                end else if (rd_clear) begin
+                    run_q <= 1'b0;
+                end else begin
+                    run_q <= read;
+                    if (start) begin
+                        fill_q <= count;
+                        fill_toggle_q <= ~fill_toggle_q;
+                    end
+                end
+            end
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n)
+                    data_q <= 36'd0;
+                else if (read)
+                    data_q <= head;
+                else
+                    data_q <= 36'd0;
+            end
+
+            // fill handed to the core; fill_q is stable for many cycles after the toggle
+            sync_2ff u_sync_fill (
+                .clk   (wr_clk),
+                .rst_n (wr_rst_n),
+                .d     (fill_toggle_q),
+                .q     (fill_toggle_sync)
+            );
+
+            always @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n) begin
+                    fill_toggle_seen_q <= 1'b0;
+                    wr_fill_q <= 6'd0;
+                end else begin
+                    fill_toggle_seen_q <= fill_toggle_sync;
+                    if (fill_toggle_sync != fill_toggle_seen_q)
+                        wr_fill_q <= fill_q;
+                end
+            end
+
+            assign wr_fill = wr_fill_q;
+
+        end
+    endgenerate
+
+endmodule
