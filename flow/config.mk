@@ -1,0 +1,57 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = adm
+export DESIGN_NICKNAME = adm
+
+project := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# RTL_DIR and SDC_FILE can point at a stub netlist and its constraints for trials
+RTL_DIR ?= $(project)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(abspath $(RTL_DIR))/*.v))
+export SDC_FILE ?= $(project)/constraints/func.sdc
+
+# sram views
+sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+srams = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(srams),$(sram_dir)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(srams),$(sram_dir)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# FLOORPLAN_CELL_AREA (um2) replaces the netlist's cell area when sizing the die
+export FLOORPLAN_UTILIZATION ?= 52
+export FLOORPLAN_ASPECT ?= 1.4
+export FLOORPLAN_CELL_AREA ?=
+export PRE_FLOORPLAN_TCL = $(project)/flow/floorplan.tcl
+export MAKE_TRACKS = $(project)/flow/tracks.tcl
+export FASTROUTE_TCL = $(project)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(project)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(project)/flow/pins.tcl
+export TAPCELL_TCL = $(project)/flow/rows.tcl
+export PDN_TCL = $(project)/flow/pdn.tcl
+export POST_PDN_TCL = $(project)/flow/pdn_taps.tcl
+
+# scan hooks, sourced only once the files exist
+export POST_FLOORPLAN_TCL = $(wildcard $(project)/flow/scan_replace.tcl)
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(project)/flow/scan_stitch.tcl)
+
+# placement
+export PLACE_DENSITY ?= 0.60
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
