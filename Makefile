@@ -1,13 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
+placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts route final gds check_floorplan
+.PHONY: synth floorplan place cts route final gds check_floorplan check_scan check_placed \ picture
+	check_reset check_hold early bench ci signoff handoff
 
+# flow stages, each saving its database under build/flow
 synth floorplan place cts route:
 	$(orfs) $@
 
@@ -17,5 +20,47 @@ final:
 gds:
 	$(orfs) gds
 
+# project checks
 check_floorplan:
-	CHECK_ODB=$(results)/3_place.odb openroad -no_init -exit tests/check_floorplan.tcl
+	CHECK_ODB=$(placed) openroad -no_init -exit tests/check_floorplan.tcl
+
+check_scan:
+	openroad -no_init -exit -db $(placed) tests/check_scan.tcl
+
+check_placed:
+	PLACED_ODB=$(placed) bash tests/check_placed.sh
+
+check_reset:
+	bash tests/reset_xcheck/run.sh
+	bash tests/reset_xcheck/bad_input.sh
+
+check_hold:
+	HOLD_DB=$(results)/5_route.odb openroad -no_init -exit tests/hold_area.tcl
+
+# sign-off groups that need no layout
+bench:
+	signoff run signoff/adm.toml --only lock,design,bench
+
+early:
+	signoff run signoff/adm.toml --early $(placed)
+
+# the CI test command: every step runs, and the summary line counts them
+ci:
+	@bash tests/ci_steps.sh
+
+# the whole sign-off from a clean checkout (hours)
+signoff:
+	$(orfs) finish
+	$(orfs) gds
+	signoff run signoff/adm.toml -D variant=func
+	signoff run signoff/adm.toml -D variant=shift
+	bash tests/reset_xcheck/run.sh
+	bash tests/scan_shift/run.sh $(results)/6_final.odb
+	HOLD_DB=$(results)/6_final.odb openroad -no_init -exit tests/hold_area.tcl
+
+# layout picture of a database (runs/layout.png is made by this target)
+PICTURE_ODB ?= $(placed)
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=build/picture/shapes.txt openroad -no_init -exit flow/picture_dump.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/shapes.txt build/picture/layout.png 800

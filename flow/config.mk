@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(project)/flow/scan_stitch.tcl)
 
 # placement
 export PLACE_DENSITY ?= 0.60
+export POST_DETAIL_PLACE_TCL = $(project)/flow/connect.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -1,5 +1,5 @@
 module adm #(
-    parameter NUM_CARRIERS = 16
+    parameter NUM_CARRIERS = 12
 ) (
     input  wire        clk_core,
     input  wire        clk_up,
@@ -75,9 +75,9 @@ module adm #(
 
     // carriers 23 down to 0
     localparam [47:0] CARRIER_GROUP = {
-        2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3,
-        2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3, 2'd3,
-        2'd3, 2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0
+        2'd3, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1, 2'd3, 2'd2,
+        2'd1, 2'd3, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0,
+        2'd0, 2'd3, 2'd2, 2'd2, 2'd0, 2'd1, 2'd0, 2'd0
     };
 
     wire [3:0] clk_core_g;

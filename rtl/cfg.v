@@ -195,7 +195,7 @@ module cfg #(
     reg  [15:0] read_data;
     reg         commit_pending;
     reg  [1:0]  commit_age;
-    reg  [1:0]  frame_age;
+    reg  [3:0]  frame_age;
     reg  [7:0]  swap_hfn;
 
     wire        tables_busy = commit_pending | dl_busy | ul_busy;
@@ -230,7 +230,9 @@ module cfg #(
 
     wire job_busy = ((job_op == OP_WRITE_TABLE) | job_commit) & tables_busy;
     wire write_last = (write_index == job_count[3:0] - 4'd1);
-    wire commit_window = ~frm_start & (frame_age == 2'd3);
+    // The uplink engine reads the first slots of the next frame from cycle 14 on,
+    // so a commit must reach it by cycle 13 of the frame.
+    wire commit_window = ~frm_start & (frame_age >= 4'd3) & (frame_age <= 4'd11);
     wire [7:0] next_hfn = (frm_hfn == 8'd149) ? 8'd0 : frm_hfn + 8'd1;
     wire own_push = (state == STATE_ACK);
 
@@ -353,7 +355,7 @@ module cfg #(
         if (!rst_n) begin
             commit_pending <= 1'b0;
             commit_age <= 2'd0;
-            frame_age <= 2'd0;
+            frame_age <= 4'd0;
         end else begin
             if (commit_req) begin
                 commit_pending <= 1'b1;
@@ -365,9 +367,9 @@ module cfg #(
             end
 
             if (frm_start)
-                frame_age <= 2'd0;
-            else if (frame_age != 2'd3)
-                frame_age <= frame_age + 2'd1;
+                frame_age <= 4'd0;
+            else if (frame_age != 4'd15)
+                frame_age <= frame_age + 4'd1;
         end
     end
 

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner
+with ideal clocks before the clock tree. Hold is not reported before the
+tree. The records named in the last column give the tool's lines, the cause
+and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ``base``
+     - f462508, 16 carriers
+     - detailed placement
+     - -0.16 at global placement, -3.01 after scan stitching
+     - -0.45, -61.38
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 1,042,195
+     - place_base.rst
+   * - ``int1``
+     - 12 carriers, FIFO storage on its own tree
+     - detailed placement
+     - -0.01 at global placement, -2.94 after scan stitching
+     - -0.01, -61.22
+     - not run
+     - not run
+     - not run
+     - 1,060,557
+     - place_int1.rst
