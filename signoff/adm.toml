@@ -37,3 +37,12 @@ hold = { tst_se = 0, tst_mode = 0 }
 ports = ["tst_so*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# The divider runs on the test clock in every mode. The specification's limits
+# give the test clock for the test modes only; the functional mode holds it to
+# the same period and uncertainty.
+[[timing.clock]]
+name = "clk_tst"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
