@@ -64,3 +64,14 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=build/picture/shapes.txt openroad -no_init -exit flow/picture_dump.tcl
 	$(PYTHON_EXE) flow/picture.py build/picture/shapes.txt build/picture/layout.png 800
+
+# hand-off views; a view that the flow has not made yet stops the target
+handoff:
+	mkdir -p build/handoff
+	$(orfs) generate_abstract
+	for view in 6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.json scan_chains.def; do \
+	  test -f $(results)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
+	  cp $(results)/$$view build/handoff/; \
+	done
+	cp build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm.lef build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm*.lib build/handoff/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc build/handoff/

@@ -86,7 +86,14 @@
    "+test=workload",
    "+test=shift_random",
    "+test=throughput",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=config",
+   "+test=table_load",
+   "+test=resets",
+   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=relock",
+   "+test=carriers",
+   "+test=stale"
   ],
   "timescale": "1ns/1ps"
  },

@@ -30,9 +30,11 @@ module cfg_ack_queue (
             wire       entry_clk;
             reg [47:0] entry_q;
 
+            // the gate is open in reset, so that the gated registers take their reset
+            // values in simulation as well, where a reset held from time zero has no edge
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (accept & (write_ptr == entry_index)),
+                .en      ((accept & (write_ptr == entry_index)) | ~rst_n),
                 .test_en (test_en),
                 .gclk    (entry_clk)
             );

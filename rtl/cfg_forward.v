@@ -21,9 +21,11 @@ module cfg_forward (
     reg [255:0] data_q;
     reg [4:0]   last_index_q;
 
+    // the gate is open in reset, so that the gated registers take their reset
+    // values in simulation as well, where a reset held from time zero has no edge
     clock_gate u_store_gate (
         .clk     (clk),
-        .en      (load),
+        .en      (load | ~rst_n),
         .test_en (test_en),
         .gclk    (store_clk)
     );

@@ -47,9 +47,11 @@ module cfg_regs (
     reg  [5:0] vs_first_q;
     reg  [5:0] vs_last_q;
 
+    // the gate is open in reset, so that the gated registers take their reset
+    // values in simulation as well, where a reset held from time zero has no edge
     clock_gate u_vs_range_gate (
         .clk     (clk),
-        .en      (reg_wr_en & (reg_addr == ADDR_VS_RANGE)),
+        .en      ((reg_wr_en & (reg_addr == ADDR_VS_RANGE)) | ~rst_n),
         .test_en (test_en),
         .gclk    (vs_range_clk)
     );
@@ -74,7 +76,7 @@ module cfg_regs (
 
     clock_gate u_dl_delay_gate (
         .clk     (clk),
-        .en      (reg_wr_en & (reg_addr == ADDR_DL_DELAY)),
+        .en      ((reg_wr_en & (reg_addr == ADDR_DL_DELAY)) | ~rst_n),
         .test_en (test_en),
         .gclk    (dl_delay_clk)
     );
@@ -93,7 +95,7 @@ module cfg_regs (
 
     clock_gate u_dn_rx_offset_gate (
         .clk     (clk),
-        .en      (reg_wr_en & (reg_addr == ADDR_DN_RX_OFFSET)),
+        .en      ((reg_wr_en & (reg_addr == ADDR_DN_RX_OFFSET)) | ~rst_n),
         .test_en (test_en),
         .gclk    (dn_rx_offset_clk)
     );
@@ -112,7 +114,7 @@ module cfg_regs (
 
     clock_gate u_ul_offset_gate (
         .clk     (clk),
-        .en      (reg_wr_en & (reg_addr == ADDR_UL_OFFSET)),
+        .en      ((reg_wr_en & (reg_addr == ADDR_UL_OFFSET)) | ~rst_n),
         .test_en (test_en),
         .gclk    (ul_offset_clk)
     );
@@ -137,7 +139,7 @@ module cfg_regs (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (reg_wr_en & (reg_addr == ADDR_COPY + copy_index)),
+                .en      ((reg_wr_en & (reg_addr == ADDR_COPY + copy_index)) | ~rst_n),
                 .test_en (test_en),
                 .gclk    (copy_clk)
             );

@@ -89,9 +89,11 @@ module cfg_rx #(
     wire       word1_clk;
     reg [15:0] word1_q;
 
+    // the gate is open in reset, so that the gated registers take their reset
+    // values in simulation as well, where a reset held from time zero has no edge
     clock_gate u_word1_gate (
         .clk     (clk),
-        .en      (word_valid & receiving & (word_index == 5'd1)),
+        .en      ((word_valid & receiving & (word_index == 5'd1)) | ~rst_n),
         .test_en (test_en),
         .gclk    (word1_clk)
     );
@@ -113,7 +115,7 @@ module cfg_rx #(
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (word_valid & receiving & (word_index == slot + 2)),
+                .en      ((word_valid & receiving & (word_index == slot + 2)) | ~rst_n),
                 .test_en (test_en),
                 .gclk    (store_clk)
             );

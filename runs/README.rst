@@ -39,3 +39,13 @@ and the fix.
      - not run
      - 1,060,557
      - place_int1.rst
+   * - ``int2``
+     - eb5eeaa, groups rebalanced
+     - detailed placement
+     - -0.52 at global placement, -1.04 on functional paths after placement
+     - -8.48
+     - not run
+     - not run
+     - not run
+     - 1,060,312
+     - place_int2.rst
