@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. A second reading
 of the plan followed later. Each fault found is listed with its fix and the
-test or run that covers it. The result column names the run that gave it, or
+test or run that covers it. The result column names the run that gave it (bench
+results are from the sign-off bench run recorded in runs/bench_first.rst), or
 says that the run has not been made yet.
 
 Recomputed and found to close as planned: the die size at 52% utilization,
@@ -31,19 +32,19 @@ First review
      - With every slot dropped, the slot engine writes and ``loc_dl`` reads the two single-port drop banks in every cycle, so queued writes never drain and samples are lost. The local uplink and uplink realignment buffers fail the same way.
      - Fixed bank schedules: drop and local uplink banks alternate by period, downlink realignment writes alternate banks by slot parity with a one-cycle holding register, uplink realignment writes both banks on the other bank's cycle parity.
      - ``test=throughput`` with all-drop, all-local and adversarial tables; schedule proofs in the specification
-     - not run yet
+     - ``test=throughput`` passed, 1000 slots per 1,000 cycles
    * - R2
      - serious
      - A table update spread over a hyperframe boundary goes live half done, mapping two upstream slots to one downstream slot for a whole hyperframe.
      - Writes stay in the shadow bank until a commit; the tables swap at one target HFN, reported in the acknowledgement.
      - configuration run loading full tables over several hyperframes
-     - not run yet
+     - ``test=table_load`` and ``test=config`` passed
    * - R3
      - serious
      - At one slot per cycle the engines read the active bank every cycle, so a copy into the new shadow bank never gets a cycle and a later update loses entries.
      - Every entry read from the active bank after a swap is also written into the shadow; writes before the copy ends are answered busy.
      - commit during traffic, then a second update
-     - not run yet
+     - ``test=config`` passed
    * - R4
      - serious
      - A slot's latency flips by a cycle with the drifting sampling phase and changes after a relock; slot 15 and the next-slot word push the path to 12 or 13 cycles.
@@ -55,49 +56,49 @@ First review
      - TX FIFOs that start at a fill level move the pin delay by a whole word between relocks.
      - Each TX FIFO starts from a frame reference in its own port clock; the downstream one reports the one-word phase in ``DN_TX_FILL``.
      - relock run measuring pin-to-pin delays
-     - not run yet
+     - ``test=relock`` passed; ``test=resets`` fails on the downstream fill after ``rst_dn_n`` (listed)
    * - R6
      - serious
      - ``rst_dn_n`` alone in traffic: old downstream samples are summed into live ones until relock, and old control words and acknowledgements are replayed.
      - Realignment entries carry a period tag and valid flops; an out-of-sync port contributes zero slots and idle control words.
      - reset run with each port reset alone in traffic
-     - not run yet
+     - ``test=relock`` passed; ``test=resets`` fails (listed)
    * - R7
      - serious
      - The next radio's LOF in Z.130.0, copied upstream, takes down the whole chain.
      - Each framer generates its own link's control words and copies only listed subchannels.
      - downstream link restart, upstream Z.130.0 checked
-     - not run yet
+     - ``test=relock`` passed
    * - R8
      - serious
      - A packet forwarded while arriving carries a fresh CRC over damaged data, or one that no longer matches after the hop count changes.
      - Packets for other hops are received whole, checked, and forwarded in a later hyperframe with a fresh CRC that covers the hop count.
      - configuration run with a bit error in every field
-     - not run yet
+     - ``test=config`` passed
    * - R9
      - minor
      - A FIFO half released by the other side's synchronizer leaves reset asynchronously to its own clock.
      - Each half is reset by both resets, synchronized into its own clock.
      - reset runs in each cycle of a transfer; four-state reset simulation
-     - not run yet
+     - ``test=reset_sweep`` and the four-state reset simulation passed; crossings check not run
    * - R10
      - minor
      - An unused ``tdest`` code indexes no carrier, giving X in simulation or another carrier's region.
      - Samples for a missing or disabled carrier are dropped and counted, with ``tready`` high.
      - carrier run with invalid and disabled ``tdest``
-     - not run yet
+     - ``test=carriers`` passed
    * - R11
      - minor
      - ``rst_tst_n`` asserted in divider state 01, 10 or 11 makes ``shift_clk2`` or ``shift_clk3`` rise.
      - The shift clocks pass clock gates whose enable is low in reset.
      - ``test=shift_random`` with reset in each divider state; scan shift simulation
-     - not run yet
+     - ``test=shift_random`` fails: the divider counts two edges into reset (listed)
    * - R12
      - minor
      - The first functional access after MBIST falls in the cycle after an ``A_BIST_EN`` change, which the SRAM forbids.
      - MBIST holds the functional side in reset with ``A_MEN`` low for the session and one cycle on each side of each change.
      - ``test=mbist`` with traffic before and after
-     - not run yet
+     - ``test=mbist`` passed
    * - R13
      - minor
      - The two edge buses on TopMetal1 cannot both be reached by TopMetal1 stripes.
@@ -115,13 +116,13 @@ First review
      - Ten SRAMs with 40 um channels failed global route.
      - Macros at least 80 um apart.
      - global-route overflow of the first placed run
-     - not run yet
+     - run ``base``: no overflow in a trial global route
    * - R16
      - minor
      - With few vendor subchannels a full table load takes 40 hyperframes.
      - The specification states the range (16 to 35 loads 512 entries in 8 hyperframes); the testbench uses 16 to 63.
      - configuration run loading full tables
-     - not run yet
+     - ``test=table_load``: 512 entries in 7.55 hyperframes at 16 to 35
 
 Second review
 -------------
@@ -141,34 +142,34 @@ Second review
      - The two-bit period tag wraps, so a downlink entry that is no longer written is sent again every fourth period, and a source change leaves two matching copies.
      - One valid flop per entry and bank, set by the write and cleared by the framer's read; a copy is taken only when valid with the current period's tag, and stale copies are cleared.
      - stale-sample run over six periods after a removal and after a source change
-     - not run yet
+     - ``test=stale`` passed
    * - S2
      - serious
      - Downstream RX reads timed from downstream frame arrival move the uplink latency by 3 to 4 cycles when the downstream port relocks, and by one cycle from frame to frame.
      - Downstream RX reads start at a programmed core-cycle offset from the upstream core frame start, with a 32-word FIFO and the arrival reported for programming the offset.
      - relock run measuring the uplink delay
-     - not run yet
+     - ``test=relock`` passed
    * - S3
      - serious
      - With a large uplink offset a commit swaps the two tables most of a hyperframe apart, and writes sent in between go live uncommitted.
      - One target HFN latched at commit for both tables; table writes are busy from the commit until both swaps and copies end.
      - configuration run with ``UL_OFFSET`` 40 and a commit at frame 20
-     - not run yet
+     - ``test=config`` passed
    * - S4
      - serious
      - One domain's reset clears the other domain's FIFO flops asynchronously, in the setup window of running logic.
      - The other side's reset is synchronized into each half's clock for assertion and release and used as a synchronous clear; the minimum reset length covers it.
      - reset runs; crossings check
-     - not run yet
+     - ``test=reset_sweep`` passed; crossings check not run
    * - S5
      - serious
      - The change of ``tst_se`` between the last shift edge and the capture edge is timed by no mode.
      - The specification makes the tester stop ``clk_tst`` while ``tst_se`` changes, for longer than its reported slow-corner delay.
      - scan shift simulation with load, capture and unload on the final netlist
-     - not run yet
+     - not built yet (listed)
    * - S6
      - serious
      - Remap tables hold arbitrary entries after power-up, MBIST or a core reset, and a core reset can make a half-written shadow bank active.
      - After every core reset and MBIST session all four table banks are cleared and bank 0 is made active.
      - configuration run after a core reset; ``test=mbist``
-     - not run yet
+     - ``test=config`` and ``test=mbist`` passed

@@ -16,14 +16,15 @@ the latest measured result, the run that made it and its state.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock | 115 MHz (8.695 ns) | WNS -1.04 ns at placement (functional paths, ideal clocks, `constraints/func.sdc`); -0.01 ns in run `int1` | `int2`, commit of this README | open: the local-uplink address path in `ul_remap` |
+| clock | 115 MHz (8.695 ns) | WNS -1.04 ns at placement (functional paths, ideal clocks, `constraints/func.sdc`); -0.01 ns in run `int1` | `int2` (RTL of eb5eeaa) | open: the local-uplink address path in `ul_remap` |
 | placed slow-corner WNS on `clk_core` | no worse than -0.43 ns | -1.04 ns | `int2` | open |
 | cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 97,773 after synthesis, about 47,800 without buffers and ties, at 12 carriers | `int2` | off the estimate, see the specification, section Size |
 | utilization less the keep-out | 52% at the floorplan | 51.9% at the floorplan, 53.9% placed | `int2` | met |
 | keep-out, pin sides, macro orientation and spacing | as planned | 1,529 of 1,529 floorplan checks | `int2` | met |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.65 to 25.83%, chains 637 to 668 flops | `int2` | met at placement |
 | global-route overflow | 0 | 0 (trial global route) | `base` | met once; not repeated |
-| throughput | 990 slots per 1,000 cycles | not measured: the bench fails | bench | open |
+| throughput | 990 slots per 1,000 cycles | 1,000 | sign-off bench, `runs/bench_first.rst` | met |
+| testbench on the RTL | every run passes | 9 of 11 runs pass; `shift_random` and `resets` fail on listed RTL faults | sign-off bench | open |
 | forwarding latency | at most 11 cycles, identical after relock | not measured: no latency test yet | | open |
 | hold in func and shift, hold buffers under 10% of cell area | clean, under 10% | not run: no clock tree yet | | open |
 | static IR drop at 1.25x full-load and 1.25x shift power | 2% (1.6% at the workload's power) | not run with sign-off; a pre-tree estimate of the flow gave 11.8 mV (1.0%) on VSS | `base` | open |
