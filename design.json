@@ -9,6 +9,7 @@
   "rtl/cfg_regs.v",
   "rtl/cfg_rx.v",
   "rtl/clk_rst.v",
+  "rtl/clock_flop.v",
   "rtl/clock_gate.v",
   "rtl/clock_mux.v",
   "rtl/crc16.v",

@@ -2,13 +2,12 @@ create_clock -name clk_tst -period 10.0 [get_ports clk_tst]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_tst]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_tst]
 
-# The shift clocks are defined on the clock pins of the gates behind the divider, so that
-# the gates' enables are timed against them. The Johnson counter gives shift_clk0 and
-# shift_clk1 on its two flops and shift_clk2 and shift_clk3 inverted.
+# Each shift clock is the output of its own divider flop. shift_clk0 and shift_clk1
+# are the Johnson counter, shift_clk2 and shift_clk3 its inverted phases.
 set shift_edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}}
 foreach group {0 1 2 3} {
   create_generated_clock -name shift_clk$group -source [get_ports clk_tst] -master_clock clk_tst \
-    -edges [lindex $shift_edges $group] [get_pins u_clk_rst.u_sgate$group.u_cell/CLK]
+    -edges [lindex $shift_edges $group] [get_pins u_clk_rst.u_sflop$group.u_cell/Q]
 }
 set_clock_uncertainty -setup 1.2 [get_clocks shift_clk*]
 set_clock_uncertainty -hold 0.05 [get_clocks shift_clk*]
@@ -44,8 +43,3 @@ set_input_delay {*}$outside 0.0 $functional_inputs
 set_output_delay {*}$outside 0.0 $functional_outputs
 set_max_delay 8.0 -ignore_clock_latency -from $functional_inputs
 set_max_delay 8.0 -ignore_clock_latency -to $functional_outputs
-
-# The divider is held cleared for two clk_tst edges after its gates' enable rises, and
-# the enable falls only with the reset, so no edge of a gate's clock meets a change of
-# its enable.
-set_false_path -hold -to [get_pins u_clk_rst.u_sgate*.u_cell/GATE]

@@ -18,9 +18,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_tst]
 set_case_analysis 0 [get_ports tst_mode]
 # functional mode: scan data pins deselected
 set_case_analysis 0 [get_ports tst_se]
-# The shift-clock gates' enables are high outside reset. With no shift clock defined,
-# their checks would have no clock.
-set_case_analysis 1 [get_pins u_clk_rst.u_sgate*.u_cell/GATE]
 
 source constraints/common.tcl
 

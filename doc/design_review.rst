@@ -54,15 +54,15 @@ First review
    * - R5
      - serious
      - TX FIFOs that start at a fill level move the pin delay by a whole word between relocks.
-     - Each TX FIFO starts from a frame reference in its own port clock; the downstream one reports the one-word phase in ``DN_TX_FILL``.
+     - Each TX FIFO starts from a frame reference in its own port clock; the downstream one reports the one-word phase in ``DN_TX_FILL`` as ``clk_dn`` cycles from the upstream hyperframe mark.
      - relock run measuring pin-to-pin delays
-     - ``test=relock`` passed; ``test=resets`` fails on the downstream fill after ``rst_dn_n`` (listed)
+     - ``test=relock`` and ``test=resets`` passed (run bench2)
    * - R6
      - serious
      - ``rst_dn_n`` alone in traffic: old downstream samples are summed into live ones until relock, and old control words and acknowledgements are replayed.
      - Realignment entries carry a period tag and valid flops; an out-of-sync port contributes zero slots and idle control words.
      - reset run with each port reset alone in traffic
-     - ``test=relock`` passed; ``test=resets`` fails (listed)
+     - ``test=relock`` and ``test=resets`` passed (run bench2)
    * - R7
      - serious
      - The next radio's LOF in Z.130.0, copied upstream, takes down the whole chain.
@@ -90,9 +90,9 @@ First review
    * - R11
      - minor
      - ``rst_tst_n`` asserted in divider state 01, 10 or 11 makes ``shift_clk2`` or ``shift_clk3`` rise.
-     - The shift clocks pass clock gates whose enable is low in reset.
+     - Every shift clock is the output of a flop that the reset clears, and the inverted phases stay low until the counter first sets them.
      - ``test=shift_random`` with reset in each divider state; scan shift simulation
-     - ``test=shift_random`` fails: the divider counts two edges into reset (listed)
+     - ``test=shift_random`` passed (run bench2)
    * - R12
      - minor
      - The first functional access after MBIST falls in the cycle after an ``A_BIST_EN`` change, which the SRAM forbids.

@@ -220,7 +220,7 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - ``DN_TX_FILL``
      - RO
      - 0
-     - [5:0] words seen by the downstream TX port half when it started
+     - [5:0] ``clk_dn`` cycles from the last upstream hyperframe mark to the start of the downstream TX port half, 63 when none was seen
    * - 0x014
      - ``DN_RX_ARRIVAL``
      - RO

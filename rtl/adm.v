@@ -125,7 +125,6 @@ module adm #(
         .rst_dn_n     (rst_dn_n),
         .rst_tst_n    (rst_tst_n),
         .tst_mode     (tst_mode),
-        .tst_se       (tst_se),
         .mbist_hold   (mbist_hold),
         .clk_core_g   (clk_core_g),
         .clk_up_g     (clk_up_g),
@@ -175,6 +174,7 @@ module adm #(
     wire [35:0] dn_tx_wr_data;
     wire [35:0] dn_tx_word;
     wire [5:0]  dn_tx_fill;
+    wire        up_rx_mark;
 
     port_fifo #(
         .READ_MODE (0)
@@ -185,11 +185,13 @@ module adm #(
         .wr_en         (1'b1),
         .wr_data       ({up_rx_k, up_rx_data}),
         .wr_hyperframe (up_rx_hyperframe),
+        .wr_mark       (up_rx_mark),
         .wr_fill       (),
         .rd_clk        (clk_up_rx_core),
         .rd_rst_n      (rst_func_n),
         .rd_en         (up_rx_rd_en),
         .rd_hyperframe (1'b0),
+        .rd_mark       (1'b0),
         .rd_data       (up_rx_rd_data),
         .rd_count      (up_rx_rd_count),
         .rd_peer_reset (up_rx_peer_reset)
@@ -204,11 +206,13 @@ module adm #(
         .wr_en         (up_tx_wr_en),
         .wr_data       (up_tx_wr_data),
         .wr_hyperframe (),
+        .wr_mark       (),
         .wr_fill       (),
         .rd_clk        (clk_up_tx_port),
         .rd_rst_n      (rst_up_n_s),
         .rd_en         (1'b1),
         .rd_hyperframe (up_rx_hyperframe),
+        .rd_mark       (1'b0),
         .rd_data       (up_tx_word),
         .rd_count      (),
         .rd_peer_reset ()
@@ -223,11 +227,13 @@ module adm #(
         .wr_en         (1'b1),
         .wr_data       ({dn_rx_k, dn_rx_data}),
         .wr_hyperframe (),
+        .wr_mark       (),
         .wr_fill       (),
         .rd_clk        (clk_dn_rx_core),
         .rd_rst_n      (rst_func_n),
         .rd_en         (dn_rx_rd_en),
         .rd_hyperframe (1'b0),
+        .rd_mark       (1'b0),
         .rd_data       (dn_rx_rd_data),
         .rd_count      (dn_rx_rd_count),
         .rd_peer_reset (dn_rx_peer_reset)
@@ -242,11 +248,13 @@ module adm #(
         .wr_en         (dn_tx_wr_en),
         .wr_data       (dn_tx_wr_data),
         .wr_hyperframe (),
+        .wr_mark       (),
         .wr_fill       (dn_tx_fill),
         .rd_clk        (clk_dn_tx_port),
         .rd_rst_n      (rst_dn_n_s),
         .rd_en         (1'b1),
         .rd_hyperframe (1'b0),
+        .rd_mark       (up_rx_mark),
         .rd_data       (dn_tx_word),
         .rd_count      (),
         .rd_peer_reset ()
@@ -416,10 +424,8 @@ module adm #(
     wire [9*NUM_CARRIERS-1:0]   car_fill_base;
     wire [10*NUM_CARRIERS-1:0]  car_fill_size;
     wire [10*NUM_CARRIERS-1:0]  car_fill_count;
-    wire [NUM_CARRIERS-1:0]     car_read_enable;
-    wire [9*NUM_CARRIERS-1:0]   car_read_base;
-    wire [10*NUM_CARRIERS-1:0]  car_read_count;
-    wire [10*NUM_CARRIERS-1:0]  car_read_used;
+    wire [NUM_CARRIERS-1:0]     car_read_ok;
+    wire [9*NUM_CARRIERS-1:0]   car_read_addr;
     wire [16*NUM_CARRIERS-1:0]  car_rd_bus;
 
     genvar carrier;
@@ -457,10 +463,8 @@ module adm #(
                 .read_inc        (read_inc),
                 .read_underflow  (read_underflow),
                 .read_carrier    (read_carrier),
-                .read_enable     (car_read_enable[carrier]),
-                .read_base       (car_read_base[9*carrier +: 9]),
-                .read_count      (car_read_count[10*carrier +: 10]),
-                .read_used       (car_read_used[10*carrier +: 10])
+                .read_ok         (car_read_ok[carrier]),
+                .read_addr       (car_read_addr[9*carrier +: 9])
             );
         end
     endgenerate
@@ -762,10 +766,8 @@ module adm #(
         .lul_wr_data     (lul_wr_data),
         .ul_period_start (ul_period_start),
         .ul_axi_bank     (ul_axi_bank),
-        .car_read_enable (car_read_enable),
-        .car_read_base   (car_read_base),
-        .car_read_count  (car_read_count),
-        .car_read_used   (car_read_used),
+        .car_read_ok     (car_read_ok),
+        .car_read_addr   (car_read_addr),
         .read_inc        (read_inc),
         .read_underflow  (read_underflow),
         .read_carrier    (read_carrier),

@@ -33,10 +33,8 @@ module carrier_state #(
     input  wire        read_inc,
     input  wire        read_underflow,
     input  wire [4:0]  read_carrier,
-    output reg         read_enable,
-    output reg  [8:0]  read_base,
-    output reg  [9:0]  read_count,
-    output reg  [9:0]  read_used
+    output reg         read_ok,
+    output reg  [8:0]  read_addr
 );
 
     localparam [7:0] ADDR_CFG = 8'h20 + INDEX;
@@ -48,6 +46,9 @@ module carrier_state #(
     reg [8:0] cfg_base;
     reg [9:0] cfg_size;
     reg [3:0] flags;
+    reg       read_enable;
+    reg [9:0] read_count;
+    reg [9:0] read_used;
 
     // registers
     always @(posedge clk or negedge rst_n) begin
@@ -116,8 +117,12 @@ module carrier_state #(
     end
 
     // local bank filled by loc_ul and bank read by the slot engine
+    // The next read address and whether a sample is left are kept ready in flops,
+    // because the slot engine picks the carrier late in its cycle.
     wire [9:0] fill_next = fill_count + 10'd1;
     wire       fill_step = fill_inc & fill_mine;
+    wire       read_step = read_inc & read_mine & (read_used != 10'h3FF);
+    wire [9:0] read_next = read_used + 10'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,14 +131,16 @@ module carrier_state #(
             fill_size <= 10'd0;
             fill_count <= 10'd0;
             read_enable <= 1'b0;
-            read_base <= 9'd0;
             read_count <= 10'd0;
             read_used <= 10'd0;
+            read_ok <= 1'b0;
+            read_addr <= 9'd0;
         end else if (ul_period_start) begin
             read_enable <= fill_enable;
-            read_base <= fill_base;
             read_count <= fill_step ? fill_next : fill_count;
             read_used <= 10'd0;
+            read_ok <= fill_enable & (fill_step | (fill_count != 10'd0));
+            read_addr <= fill_base;
             fill_enable <= cfg_enable;
             fill_base <= cfg_base;
             fill_size <= cfg_size;
@@ -141,8 +148,11 @@ module carrier_state #(
         end else begin
             if (fill_step)
                 fill_count <= fill_next;
-            if (read_inc & read_mine & (read_used != 10'h3FF))
-                read_used <= read_used + 10'd1;
+            if (read_step) begin
+                read_used <= read_next;
+                read_ok <= read_enable & (read_next < read_count);
+                read_addr <= read_addr + 9'd1;
+            end
         end
     end
 

@@ -8,7 +8,6 @@ module clk_rst (
     input        rst_dn_n,
     input        rst_tst_n,
     input        tst_mode,
-    input        tst_se,
     input        mbist_hold,
     output [3:0] clk_core_g,
     output [3:0] clk_up_g,
@@ -21,72 +20,58 @@ module clk_rst (
 );
 
     wire       rst_tst_s;
-    wire [1:0] div_clk_n;
     wire [3:0] shift_clk;
-    reg        div_run_q;
-    reg  [1:0] div_hold_q;
-    reg  [1:0] div_q;
+    wire [3:0] shift_next;
+    reg  [1:0] phase_q;
     reg        func_run_q;
 
     // shift-clock divider
+    // Every shift clock comes straight from a flop that rst_tst_n clears, so a
+    // reset can only make a shift clock fall. shift_clk0 and shift_clk1 are the
+    // Johnson counter. shift_clk2 and shift_clk3 follow their inverses but stay
+    // low until the counter has first set them, so after reset they rise in turn.
+    assign shift_next[0] = ~shift_clk[1];
+    assign shift_next[1] = shift_clk[0];
+    assign shift_next[2] = shift_clk[1] & (shift_clk[0] | shift_clk[2]);
+    assign shift_next[3] = ~shift_clk[0] & (shift_clk[1] | shift_clk[3]);
+
+    clock_flop u_sflop0 (
+        .clk   (clk_tst),
+        .rst_n (rst_tst_s),
+        .d     (shift_next[0]),
+        .q     (shift_clk[0])
+    );
+
+    clock_flop u_sflop1 (
+        .clk   (clk_tst),
+        .rst_n (rst_tst_s),
+        .d     (shift_next[1]),
+        .q     (shift_clk[1])
+    );
+
+    clock_flop u_sflop2 (
+        .clk   (clk_tst),
+        .rst_n (rst_tst_s),
+        .d     (shift_next[2]),
+        .q     (shift_clk[2])
+    );
+
+    clock_flop u_sflop3 (
+        .clk   (clk_tst),
+        .rst_n (rst_tst_s),
+        .d     (shift_next[3]),
+        .q     (shift_clk[3])
+    );
+
+    // state copy for the tester, so that no clock net reaches a port
     always @(posedge clk_tst or negedge rst_tst_s) begin
         if (!rst_tst_s)
-            div_run_q <= 1'b0;
+            phase_q <= 2'b00;
         else
-            div_run_q <= 1'b1;
+            phase_q <= shift_next[1:0];
     end
 
-    // The counter is cleared one clk_tst edge after the gate enables fall and
-    // held by a reset one edge later, never directly by rst_tst_n, because a
-    // direct clear would race the enables into the gate latches and could let
-    // a shift clock rise. div_hold_q has no reset for the same reason.
-    always @(posedge clk_tst) begin
-        div_hold_q[0] <= div_run_q;
-        div_hold_q[1] <= div_hold_q[0];
-    end
-
-    always @(posedge clk_tst or negedge div_hold_q[1]) begin
-        if (!div_hold_q[1]) begin
-            div_q <= 2'b00;
-        end else begin
-            div_q[0] <= div_hold_q[0] & ~div_q[1];
-            div_q[1] <= div_hold_q[0] & div_q[0];
-        end
-    end
-
-    assign div_clk_n = ~div_q;
-    assign tst_phase = div_q;
-
-    // shift-clock gates
-    // The scan enable is kept off the gates so that a reset stops the shift
-    // clocks in every mode.
-    clock_gate u_sgate0 (
-        .clk     (div_q[0]),
-        .en      (div_run_q),
-        .test_en (1'b0),
-        .gclk    (shift_clk[0])
-    );
-
-    clock_gate u_sgate1 (
-        .clk     (div_q[1]),
-        .en      (div_run_q),
-        .test_en (1'b0),
-        .gclk    (shift_clk[1])
-    );
-
-    clock_gate u_sgate2 (
-        .clk     (div_clk_n[0]),
-        .en      (div_run_q),
-        .test_en (1'b0),
-        .gclk    (shift_clk[2])
-    );
-
-    clock_gate u_sgate3 (
-        .clk     (div_clk_n[1]),
-        .en      (div_run_q),
-        .test_en (1'b0),
-        .gclk    (shift_clk[3])
-    );
+    assign tst_phase = phase_q;
 
     // clock muxes
     clock_mux u_cmux_core0 (.clk0(clk_core), .clk1(shift_clk[0]), .sel(tst_mode), .clk_out(clk_core_g[0]));

@@ -7,11 +7,13 @@ module port_fifo #(
     input         wr_en,
     input  [35:0] wr_data,
     output        wr_hyperframe,
+    output        wr_mark,
     output [5:0]  wr_fill,
     input         rd_clk,
     input         rd_rst_n,
     input         rd_en,
     input         rd_hyperframe,
+    input         rd_mark,
     output [35:0] rd_data,
     output [5:0]  rd_count,
     output        rd_peer_reset
@@ -120,6 +122,18 @@ module port_fifo #(
     end
 
     assign wr_hyperframe = hyperframe_q;
+
+    // hyperframe mark for a reader on another port clock
+    reg mark_q;
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n)
+            mark_q <= 1'b0;
+        else if (wr_en & k28_5_in)
+            mark_q <= ~mark_q;
+    end
+
+    assign wr_mark = mark_q;
 
     // storage
     // The rows run on their own tree of the write clock, so that the port
@@ -280,9 +294,31 @@ module port_fifo #(
             wire       fill_toggle_sync;
             reg        fill_toggle_seen_q;
             reg  [5:0] wr_fill_q;
+            wire       mark_sync;
+            reg        mark_seen_q;
+            reg  [5:0] since_mark_q;
 
             assign start = ~run_q & (count >= 6'd2) & ~rd_clear;
             assign read = (start | run_q) & (count != 6'd0) & ~rd_clear;
+
+            // The core writes a frame in bursts, so the words seen at the start do not
+            // follow the start's phase, but the cycles since the upstream hyperframe mark
+            // do. The mark is followed through a downstream reset, which can fall between
+            // a mark and the frame written after it, so these flops take no reset.
+            sync_2ff u_sync_mark (
+                .clk   (rd_clk),
+                .rst_n (1'b1),
+                .d     (rd_mark),
+                .q     (mark_sync)
+            );
+
+            always @(posedge rd_clk) begin
+                mark_seen_q <= mark_sync;
+                if (mark_sync != mark_seen_q)
+                    since_mark_q <= 6'd0;
+                else if (since_mark_q != 6'd63)
+                    since_mark_q <= since_mark_q + 6'd1;
+            end
 
             always @(posedge rd_clk or negedge rd_rst_n) begin
                 if (!rd_rst_n) begin
@@ -294,7 +330,7 @@ module port_fifo #(
                 end else begin
                     run_q <= read;
                     if (start) begin
-                        fill_q <= count;
+                        fill_q <= since_mark_q;
                         fill_toggle_q <= ~fill_toggle_q;
                     end
                 end

@@ -37,10 +37,8 @@ module ul_remap #(
     output reg         ul_period_start,
     output reg         ul_axi_bank,
 
-    input  wire [NUM_CARRIERS-1:0]    car_read_enable,
-    input  wire [9*NUM_CARRIERS-1:0]  car_read_base,
-    input  wire [10*NUM_CARRIERS-1:0] car_read_count,
-    input  wire [10*NUM_CARRIERS-1:0] car_read_used,
+    input  wire [NUM_CARRIERS-1:0]    car_read_ok,
+    input  wire [9*NUM_CARRIERS-1:0]  car_read_addr,
     output wire        read_inc,
     output wire        read_underflow,
     output wire [4:0]  read_carrier,
@@ -337,31 +335,25 @@ module ul_remap #(
     wire [4:0]  carrier = entry[6:2];
 
     // carrier of a local sample
-    reg        sel_enable;
-    reg  [8:0] sel_base;
-    reg  [9:0] sel_count;
-    reg  [9:0] sel_used;
+    reg        sel_ok;
+    reg  [8:0] sel_addr;
     reg        sel_known;
 
     always @* begin
-        sel_enable = 1'b0;
-        sel_base = 9'd0;
-        sel_count = 10'd0;
-        sel_used = 10'd0;
+        sel_ok = 1'b0;
+        sel_addr = 9'd0;
         sel_known = 1'b0;
         for (k = 0; k < NUM_CARRIERS; k = k + 1) begin
             if (carrier == k[4:0]) begin
                 sel_known = 1'b1;
-                sel_enable = car_read_enable[k];
-                sel_base = car_read_base[9*k +: 9];
-                sel_count = car_read_count[10*k +: 10];
-                sel_used = car_read_used[10*k +: 10];
+                sel_ok = car_read_ok[k];
+                sel_addr = car_read_addr[9*k +: 9];
             end
         end
     end
 
     wire local_take = run_now & src_loc & sel_known;
-    wire local_ok = local_take & sel_enable & (sel_used < sel_count);
+    wire local_ok = local_take & sel_ok;
 
     assign read_inc = local_take;
     assign read_underflow = local_take & ~local_ok;
@@ -460,7 +452,7 @@ module ul_remap #(
             rd_dn <= run_now & src_dn;
             rd_dn_addr <= entry[13:7];
             rd_loc <= local_ok;
-            rd_loc_addr <= sel_base + sel_used[8:0];
+            rd_loc_addr <= sel_addr;
             rd_loc_bank <= local_bank;
         end
     end

@@ -126,7 +126,7 @@ foreach group {0 1 2 3} {
       continue
     }
     lassign [root [$mux findITerm A1]] source inverted
-    if { $source == "NULL" || $inverted || [$source getName] != "u_clk_rst.u_sgate$group.u_cell" } {
+    if { $source == "NULL" || $inverted || [$source getName] != "u_clk_rst.u_sflop$group.u_cell" } {
       fail "u_cmux_$domain$group does not select shift_clk$group in test mode"
     }
   }
