@@ -26,26 +26,28 @@ set_input_delay 0.0 -clock clk_tst $asynchronous
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
-# Every synchronizer's first stage takes a signal of another tree: Gray pointer bits,
-# the other side's reset, single-bit requests. In the test modes the core, up and dn
-# trees of a group share a shift clock but are not balanced against each other, so
-# the crossings are bounded in every mode and their hold is not checked.
-set first_stages [get_pins *.stage1_q*/D]
-set_max_delay 8.0 -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages
+# Every synchronizer's first stage takes a signal of another clock: Gray pointer bits,
+# the other side's reset, single-bit requests. The FIFO words are written in one clock
+# and read in the other once the synchronized pointer shows them, so they are stable
+# when read. The downstream TX half latches its fill when it starts and toggles a flag,
+# whose synchronized edge loads the core copy, and the fill is stable for many cycles
+# by then. In func mode these paths cross unrelated clocks, so they are bounded and
+# their hold is not checked. In the test modes both ends run on shift clocks of one
+# divider, so they stay ordinary paths with their hold checked.
+if { [llength [get_clocks -quiet shift_clk*]] == 0 } {
+  set first_stages [get_pins *.stage1_q*/D]
+  set_max_delay 8.0 -ignore_clock_latency -to $first_stages
+  set_false_path -hold -to $first_stages
 
-# The FIFO words are written in one clock and read in the other once the synchronized
-# pointer shows them, so they are stable when read.
-foreach fifo {u_up_rx_fifo u_up_tx_fifo u_dn_rx_fifo u_dn_tx_fifo} {
-  set words [get_cells $fifo.g_row*word_q*]
-  set heads [get_cells $fifo.data_q*]
-  set_max_delay 8.0 -ignore_clock_latency -from $words -to $heads
-  set_false_path -hold -from $words -to $heads
+  foreach fifo {u_up_rx_fifo u_up_tx_fifo u_dn_rx_fifo u_dn_tx_fifo} {
+    set words [get_cells $fifo.g_row*word_q*]
+    set heads [get_cells $fifo.data_q*]
+    set_max_delay 8.0 -ignore_clock_latency -from $words -to $heads
+    set_false_path -hold -from $words -to $heads
+  }
+
+  set fill [get_cells u_dn_tx_fifo.*g_dn_tx_read.fill_q*]
+  set fill_core [get_cells u_dn_tx_fifo.*g_dn_tx_read.wr_fill_q*]
+  set_max_delay 8.0 -ignore_clock_latency -from $fill -to $fill_core
+  set_false_path -hold -from $fill -to $fill_core
 }
-
-# The downstream TX half latches its fill when it starts and toggles a flag, whose
-# synchronized edge loads the core copy. The fill is stable for many cycles by then.
-set fill [get_cells u_dn_tx_fifo.*g_dn_tx_read.fill_q*]
-set fill_core [get_cells u_dn_tx_fifo.*g_dn_tx_read.wr_fill_q*]
-set_max_delay 8.0 -ignore_clock_latency -from $fill -to $fill_core
-set_false_path -hold -from $fill -to $fill_core

@@ -48,7 +48,16 @@ export POST_DETAIL_PLACE_TCL = $(project)/flow/connect.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(project)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(project)/flow/cts_post.tcl
+
+# repair after the tree, in every mode (cts_post.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+export ADM_FUNC_SDC = $(SDC_FILE)
+export ADM_SHIFT_SDC = $(project)/constraints/shift.sdc
+export ADM_CAPTURE_SDC = $(project)/constraints/capture.sdc
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at the slow corner
-with ideal clocks before the clock tree. Hold is not reported before the
-tree. The records named in the last column give the tool's lines, the cause
-and the fix.
+with ideal clocks before the clock tree, and cell area is without the macros.
+Hold is not reported before the tree. The records named in the last column
+give the tool's lines, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +49,13 @@ and the fix.
      - not run
      - 1,060,312
      - place_int2.rst
+   * - ``r1``
+     - c6f1bf8, divider flops, per-carrier read address
+     - detailed placement
+     - +0.31 on functional paths after placement; -0.81 in shift and capture
+     - 0.00; -10.63 in shift and capture
+     - not run
+     - not run
+     - not run
+     - 1,066,858
+     - place_r1.rst

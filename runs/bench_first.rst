@@ -1,5 +1,5 @@
-First bench runs on the RTL
-===========================
+First bench runs on the RTL (bench1)
+====================================
 
 ``signoff run signoff/adm.toml --only lock,design,bench`` on the RTL and bench
 of commit e4cf8e1 (eleven runs, 36 s of simulation)::

@@ -46,3 +46,10 @@ name = "clk_tst"
 modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
+
+# Yosys writes the queue write of loc_dl (an indexed part-select on a packed
+# vector) as a part-select with a negative base, which Verilator 5.046 reads
+# as zeros, so every run that drains dropped samples fails with no mutant on.
+[[mutants.keep]]
+module = "loc_dl"
+reason = "the netlist that Yosys writes for its queue write simulates wrongly under Verilator 5.046 (negative part-select base)"

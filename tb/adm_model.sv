@@ -388,6 +388,9 @@ package adm_model_pkg;
     bit [15:0] dn_cw[int];
     bit junk_hi;
     bit junk_cw;
+    // one entry for each coming hyperframe start, 1 to send it without K28.5
+    bit up_k_plan[$];
+    bit dn_k_plan[$];
     int snd_vs_first;
     int snd_vs_last;
 
@@ -548,7 +551,9 @@ package adm_model_pkg;
       max_prints = 40;
       if ($value$plusargs("max_prints=%d", max_prints)) ;
       verbose = 0;
-      num_carriers = 16;
+      // NUM_CARRIERS of the design as built
+      num_carriers = 12;
+      if ($value$plusargs("num_carriers=%d", num_carriers)) ;
       junk_hi = 1;
       junk_cw = 1;
       up_n = 0;
@@ -1063,10 +1068,15 @@ package adm_model_pkg;
       up_u = u;
       up_t0[u] = t;
       cw = up_make_cw(u);
+      up_fk[0] = x_of(u) == 0 ? 4'b1000 : 4'b0000;
+      if (x_of(u) == 0 && up_k_plan.size() > 0)
+        if (up_k_plan.pop_front()) begin
+          cw = 32'h0;
+          up_fk[0] = 4'b0000;
+        end
       up_cw[u] = cw;
       for (int s = 0; s < 16; s++) st[479 - 30 * s -: 30] = up_slot(u, s);
       up_fw[0] = cw;
-      up_fk[0] = x_of(u) == 0 ? 4'b1000 : 4'b0000;
       for (int j = 1; j < 16; j++) begin
         up_fw[j] = st[479 - 32 * (j - 1) -: 32];
         up_fk[j] = 4'b0000;
@@ -1138,10 +1148,15 @@ package adm_model_pkg;
       dn_v = v;
       dn_t0[v] = t;
       cw = dn_make_cw(v);
+      dn_fk[0] = x_of(v) == 0 ? 4'b1000 : 4'b0000;
+      if (x_of(v) == 0 && dn_k_plan.size() > 0)
+        if (dn_k_plan.pop_front()) begin
+          cw = 16'h0;
+          dn_fk[0] = 4'b0000;
+        end
       dn_cw[v] = cw;
       for (int s = 0; s < 8; s++) st[239 - 30 * s -: 30] = dn_slot(v, s);
       dn_fw[0] = {cw, st[239 -: 16]};
-      dn_fk[0] = x_of(v) == 0 ? 4'b1000 : 4'b0000;
       for (int j = 1; j < 8; j++) begin
         dn_fw[j] = st[223 - 32 * (j - 1) -: 32];
         dn_fk[j] = 4'b0000;
@@ -1377,6 +1392,10 @@ package adm_model_pkg;
             aop = OP_ACK_READ;
             rd = reg_read_value(a0);
             dchk = reg_read_exact(a0);
+            if (p.commit() && busy) begin
+              status = 1;
+              aop = OP_ACK;
+            end
           end
         end
         OP_NOP: begin
@@ -1431,11 +1450,17 @@ package adm_model_pkg;
       adm_ack_exp e;
       int op;
       op = p.op();
+      // cut by a loss of sync, or complete and no acknowledgement: counted once either way
+      if (p.kind == 2) begin
+        count(R_CRC_ERRORS);
+        return;
+      end
       if (dn_state(v, v) != 1) begin
         fail("bench sent a downstream packet while the downstream port is not known to be in sync");
         return;
       end
-      if (!p.good() || !(op == OP_ACK || op == OP_ACK_READ)) begin
+      // an ACK_READ carries exactly one data word
+      if (!p.good() || !(op == OP_ACK || op == OP_ACK_READ) || (op == OP_ACK_READ && p.len() != 0)) begin
         count(R_CRC_ERRORS);
         return;
       end

@@ -57,7 +57,8 @@ interface adm_if;
   bit mbist_active;
   int dl_ready_pct;
   bit force_low;
-  // loc_ul source: 0 off, 1 the samples the next period's table needs, 2 every cycle
+  // loc_ul source: 0 off, 1 the samples the next period's table needs, 2 every cycle,
+  // 3 every cycle to a carrier outside the design
   int lu_mode;
   int lu_gap_pct;
   int lu_ncar;
@@ -359,6 +360,22 @@ class adm_env;
         d = $urandom_range(dmax, dmin);
         t.e[s * 16 + f] = ul_entry(dn, lc, (f + c0 - d + 32) % 16, $urandom_range(7), s % ncar);
       end
+    return t;
+  endfunction
+
+  // slots 0 to 7 of every TX frame position take downstream slot s, so every
+  // realignment entry of both banks is read in every period
+  function automatic adm_table ul_cover(bit lc, int ncar);
+    adm_table t;
+    int c0;
+    int d;
+    t = new;
+    c0 = m.ul_c0();
+    for (int s = 0; s < 8; s++) begin
+      d = $urandom_range(13, 1);
+      for (int f = 0; f < 16; f++)
+        t.e[s * 16 + f] = ul_entry(1, lc, (f + c0 - d + 32) % 16, s, s % ncar);
+    end
     return t;
   endfunction
 
@@ -847,12 +864,20 @@ class adm_env;
 
     // map edges
     reg_read(R_CARRIER_CFG + 11, v);
+    xfer(m.pkt_read_reg(0, R_CARRIER_CFG + 12), e);
+    xfer(m.pkt_read_reg(0, R_CARRIER_SIZE + 12), e);
+    xfer(m.pkt_read_reg(0, R_CARRIER_FLAGS + 12), e);
     xfer(m.pkt_read_reg(0, R_CARRIER_CFG + 24), e);
     xfer(m.pkt_read_reg(0, R_CARRIER_FLAGS + 31), e);
+    xfer(m.pkt_nop(0, 0), e);
     xfer(m.pkt_read_reg(0, 'h016), e);
     xfer(m.pkt_read_reg(0, 'h150), e);
     d = '{16'h1234};
     reg_write(R_CARRIER_SIZE + 24, d, 2);
+    reg_write(R_CARRIER_FLAGS + 12, d, 2);
+    d = '{16'h8040, 16'h8080};
+    reg_write(R_CARRIER_CFG + 11, d, 2);
+    d = '{16'h1234};
     reg_write(R_ID, d, 2);
     d = '{16'h00F0, 16'h0F00, 16'h0001};
     reg_write(R_UL_COPY0 + 2, d, 2);
@@ -895,6 +920,9 @@ class adm_env;
     m.dn_pq.push_back(p);
     d = '{16'h1};
     p = make_packet(0, OP_WRITE_REG, 0, 16'h0400, d);
+    m.dn_pq.push_back(p);
+    d = '{16'h5A5A, 16'hA5A5};
+    p = make_packet(0, OP_ACK_READ, 1, 16'h0400, d);
     m.dn_pq.push_back(p);
     wait_acks();
     wait_frames(8);
@@ -995,6 +1023,20 @@ class adm_env;
     u_sw = m.dl_swap_u[$];
     wait_until_u(u_sw + 48);
     reg_read(R_CRC_ERRORS, v);
+
+    // a read can carry the commit flag; a second one before the swap is busy
+    wait_not_busy();
+    wait_sender_idle();
+    while (m.x_of(m.up_u) < 16 || m.x_of(m.up_u) > 200) @(posedge vif.clk_up);
+    d.delete();
+    for (int i = 0; i < 2; i++) begin
+      p = make_packet(0, OP_READ_REG, 0, cmd_word1(1, m.new_seq(), R_DL_DELAY), d);
+      p.id = m.next_id++;
+      xfer(p, e);
+      if (e != null && e.got_status != i) m.fail($sformatf("READ_REG with commit %0d: status %0d", i, e.got_status));
+    end
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 24);
   endtask
 
   task automatic test_table_load();
@@ -1009,12 +1051,12 @@ class adm_env;
     vif.t_limit = 1.5e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(8);
-    carriers(8, 32);
+    carriers(12, 32);
     reg_write1(R_VS_RANGE, 16'h2310);
     m.snd_vs_last = 35;
     reg_read(R_VS_RANGE, d[0]);
-    dl = dl_full(1, 14, 0, 8, 1);
-    ul = ul_full(1, 1, 1, 13, 8);
+    dl = dl_full(1, 14, 0, 12, 1);
+    ul = ul_full(1, 1, 1, 13, 12);
     vif.lu_mode = 1;
     wait_x(10);
     u0 = m.up_u;
@@ -1056,6 +1098,7 @@ class adm_env;
   task automatic test_resets();
     adm_table dl;
     adm_table ul;
+    adm_packet p;
     int target;
     int u_sw;
     bit [15:0] d[$];
@@ -1080,11 +1123,20 @@ class adm_env;
     wait_acks();
     dl_fill_check("before resets");
 
-    // downstream alone: summed slots carry local samples only until the relock
+    // downstream alone: summed slots carry local samples only until the relock,
+    // and a packet that starts at X 240 is cut by the loss of sync
+    while (m.x_of(m.dn_v) != 239) @(posedge vif.clk_dn);
+    d.delete();
+    for (int i = 0; i < 16; i++) d.push_back(16'(i * 16'h1111));
+    p = make_packet(0, OP_WRITE_TABLE, 15, 16'h0100, d);
+    p.gap = 0;
+    p.kind = 2;
+    m.dn_pq.push_back(p);
     reset_before_k(0, 0, 1, 400.0);
     wait_dn_sync();
     dl_fill_check("after rst_dn_n");
     wait_frames(64);
+    reg_read(R_CRC_ERRORS, v);
 
     // upstream alone
     reset_before_k(0, 1, 0, 400.0);
@@ -1174,6 +1226,47 @@ class adm_env;
     wait_until_u(u_sw + 48);
   endtask
 
+  // the next four hyperframe starts of one port as missing, present, missing,
+  // missing: the present one clears the miss, the second of two in a row loses sync
+  task automatic k_loss(bit up);
+    int k;
+    real tl;
+    real tr;
+    if (up) begin
+      while (m.x_of(m.up_u) < 16 || m.x_of(m.up_u) > 200) @(posedge vif.clk_up);
+      k = m.up_next_k($realtime) + 3 * 256;
+      m.up_k_plan = '{1, 0, 1, 1};
+      wait_until_u(k);
+      tl = m.up_time(k) + 100.0;
+      #(tl - $realtime);
+      m.quiet_ul = 1;
+      m.quiet_dl = 1;
+      m.quiet_ldl = 1;
+      m.ul_mon_reset();
+      m.dl_mon_reset();
+      m.engine_stop(tl, 0);
+      // core frames stop, so the downstream port hunts again as well
+      m.dn_loss(tl);
+      // both TX FIFOs run empty before the ports send zeros
+      #(8.0 * 16.0 * vif.per_up);
+      tr = $realtime;
+      m.engine_restart(tr, tr);
+      m.dn_restart(tl, m.up_time(k + 256));
+      m.ul_mon_reset();
+      m.ul_zero_check = 1;
+    end else begin
+      while (m.x_of(m.dn_v) < 16 || m.x_of(m.dn_v) > 200) @(posedge vif.clk_dn);
+      k = m.dn_next_k($realtime) + 3 * 256;
+      m.dn_k_plan = '{1, 0, 1, 1};
+      while (m.dn_v < k) @(posedge vif.clk_dn);
+      tl = m.dn_time(k) + 100.0;
+      #(tl - $realtime);
+      m.dn_loss(tl);
+      m.dn_restart(tl, tl);
+    end
+    m.note($sformatf("%s K28.5 missing at three of four hyperframe starts", up ? "upstream" : "downstream"));
+  endtask
+
   task automatic test_relock();
     adm_table dl;
     adm_table ul;
@@ -1181,14 +1274,14 @@ class adm_env;
     int u_sw;
     bit [15:0] d[$];
     bit [15:0] v;
-    vif.t_limit = 2.4e6;
+    vif.t_limit = 3.6e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(1);
     d = '{16'b1111_0110_1011_1010, 16'hFFFF, 16'h0, 16'h0, 16'b1110_1001_0111_1010, 16'hFFFF, 16'h0, 16'h8000};
     reg_write(R_DL_COPY0, d);
     carriers(4, 64);
     dl = sparse(dl_full(1, 14, 0, 4, 1), 6);
-    ul = sparse(ul_full(1, 0, 1, 13, 4), 6);
+    ul = ul_cover(0, 4);
     for (int i = 0; i < 256; i++) if (i % 3 == 0) ul.e[i][14] = 1;
     vif.lu_mode = 1;
     load_tables(dl, ul);
@@ -1212,6 +1305,15 @@ class adm_env;
       dl_fill_check($sformatf("upstream relock %0d", r + 1));
       wait_frames(64);
     end
+
+    // missing K28.5 words
+    k_loss(0);
+    wait_dn_sync();
+    wait_frames(40);
+    k_loss(1);
+    wait_engine();
+    dl_fill_check("after upstream K28.5 loss");
+    wait_frames(64);
     if (m.ulf_count < 20) m.fail("uplink forwarding delay measured too rarely");
     m.note($sformatf("upstream RX to TX %0.2f word cycles, uplink forwarding %0.3f ns", m.ul_delay_ref, m.ulf_delay_ref));
   endtask
@@ -1340,6 +1442,15 @@ class adm_env;
     n0 = m.dl_frames_checked;
     wait_until_u(u_sw + 16 + 7 * 16 + 8);
     if (m.dl_frames_checked - n0 < 7 * 16) m.fail("too few downstream frames checked after the change");
+
+    // one sample a cycle to a carrier outside the design saturates TDEST_DROPS
+    vif.lu_mode = 3;
+    repeat (66000) @(posedge vif.clk_core);
+    vif.lu_mode = 0;
+    repeat (4) @(posedge vif.clk_core);
+    reg_expect(R_TDEST_DROPS, 16'hFFFF, "TDEST_DROPS after 66000 drops");
+    reg_write1(R_TDEST_DROPS, 16'h1234);
+    reg_expect(R_TDEST_DROPS, 16'h0000, "TDEST_DROPS after a write");
   endtask
 
 endclass
@@ -1563,6 +1674,9 @@ module adm_tb;
         if (b.lu_mode == 2) begin
           send = 1;
           dest = 5'(b.lu_rr % b.lu_ncar);
+        end else if (b.lu_mode == 3) begin
+          send = 1;
+          dest = 5'd31;
         end else begin
           if (q != b.lu_q) begin
             b.lu_q = q;

@@ -7,22 +7,10 @@ database=${1:-build/flow/results/ihp-sg13g2/adm/base/6_final.odb}
 chain_list=${2:-$(dirname "$database")/scan_chains.json}
 out=${SCAN_SHIFT_DIR:-build/scan/shift}
 jobs=${NUM_CORES:-4}
-cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-for file in "$database" "$chain_list" "$cells"; do
+for file in "$database" "$chain_list"; do
     [ -f "$file" ] || { echo "scan shift: $file not found"; exit 1; }
 done
-mkdir -p "$out"
-
-# netlist of the database
-SCAN_ODB=$database SCAN_NETLIST=$out/netlist.v PLATFORM_LIB=$cells \
-    openroad -no_init -exit -threads 1 tests/scan_shift/netlist.tcl > "$out/netlist.log" 2>&1 \
-    || { cat "$out/netlist.log"; exit 1; }
-
-# Cell models come from Liberty, except the clock gate, whose state table Liberty
-# gives no function for. The memories take no part in shifting and stay empty.
-yosys -q -p "read_liberty -ignore_miss_func $cells; write_verilog -noattr $out/cells.v"
-yosys -q -p "read_liberty -lib $srams/RM_IHPSG13_1P_*_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -blackboxes -noattr $out/memories.v"
+bash tests/scan_shift/models.sh "$database" "$out"
 
 # chain lengths
 python3 - "$chain_list" "$out/chains.vh" <<'PY'
