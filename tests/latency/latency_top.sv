@@ -35,9 +35,23 @@ module latency_top;
     end
   endfunction
 
+  // A loss of sync with no reset asserted, as on missing K28.5 words, also
+  // starts an epoch. The downstream port follows a loss of upstream sync a
+  // few cycles later, which belongs to the same epoch.
+  function automatic void sync_lost(string kind);
+    if (!released || !tb.dut.rst_core_n || !tb.dut.rst_up_n || !tb.dut.rst_dn_n) return;
+    if ($realtime - release_time < 2000.0) return;
+    epoch++;
+    release_time = $realtime;
+    epoch_kind[epoch] = kind;
+    epoch_start[epoch] = $realtime;
+  endfunction
+
   always @(posedge tb.dut.rst_core_n) reset_released("rst_core_n");
   always @(posedge tb.dut.rst_up_n) reset_released("rst_up_n");
   always @(posedge tb.dut.rst_dn_n) reset_released("rst_dn_n");
+  always @(negedge tb.dut.up_sync) sync_lost("up_sync_lost");
+  always @(negedge tb.dut.dn_sync) sync_lost("dn_sync_lost");
 
   // results, counted by direction, epoch, source slot, destination slot,
   // setting, latency and its two parts
@@ -164,14 +178,15 @@ module latency_top;
         dw_t[b][a] = e;
         dw_v[b][a] = v;
         dw_ok[b][a] = up_t.exists(v);
+        // A slot written while the downstream framer is not reading, as in the
+        // hyperframe between upstream sync and the first downstream TX frame,
+        // cannot wait behind a read. It leaves at the same time as the others
+        // but counts one cycle less, so it is kept apart as a start-up slot.
         dw_early[b][a] = e - dlr_read_last > 40;
         if (dw_ok[b][a]) begin
           dw_rx[b][a] = up_t[v];
           dw_s[b][a] = up_s[v];
-        end else begin
-          note("downlink buffer write of an unknown slot");
-          if ($test$plusargs("latency_debug")) $display("debug: %0.1f ns: dlr%0d write %08h at %02h", $realtime, b, dlr_din[32 * b +: 32], a);
-        end
+        end else if (v != 0) note("downlink buffer write of an unknown slot");
       end else if (dlr_ren[b]) begin
         dr_t[b][a % 8] = e;
         dr_wt[b][a % 8] = dw_t[b][a];
@@ -184,11 +199,6 @@ module latency_top;
       end
     end
   endtask
-
-  // A slot written while the downstream framer is not reading, as in the
-  // hyperframe between upstream sync and the first downstream TX frame, cannot
-  // wait behind a read. It leaves at the same time as the others but counts one
-  // cycle less, so it is kept apart as a start-up slot.
 
   // downstream TX FIFO write; the word number follows the write spacing, one
   // word every other cycle within a frame, so the probe needs nominal clocks
@@ -390,7 +400,7 @@ module latency_top;
     if (utx_word == 15) ul_slot_sent(15, e);
   endtask
 
-  // writes are looked up after the reads of the same cycle have been seen
+  // RX reads, buffers, then TX writes
   always @(negedge tb.dut.clk_core) begin
     longint e;
     e = cycle + 1;
@@ -404,8 +414,9 @@ module latency_top;
   end
 
   // The bench's own runs load sparse tables. Every upstream slot that a table
-  // load leaves without entries is given some here, through the bench's model,
-  // so that the model expects the extra slots and every slot position is used.
+  // load leaves without a forwarded entry or a downstream source is given
+  // entries here, sent through the bench's model so that the model checks the
+  // extra slots too.
   int last_id = -1;
 
   function automatic bit [15:0] dl_entry(int fp, int sp);

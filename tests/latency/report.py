@@ -27,9 +27,8 @@ def read_run(path):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] in ("BENCH", "SIGNOFF") or line.startswith("BENCH"):
-            if line.startswith("BENCH"):
-                run["bench"] = line.strip()
+        if fields[0] == "BENCH":
+            run["bench"] = line.strip()
         elif fields[0] == "latency-epoch":
             run["epochs"][int(fields[1])] = fields[2]
         elif fields[0] == "latency-sample":
