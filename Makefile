@@ -7,11 +7,11 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts route final gds check_floorplan check_scan check_placed \ picture
+.PHONY: synth floorplan place cts grt route final gds check_floorplan check_scan check_placed \ picture
 	check_reset check_hold early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
-synth floorplan place cts route:
+synth floorplan place cts grt route:
 	$(orfs) $@
 
 final:
@@ -56,6 +56,7 @@ signoff:
 	signoff run signoff/adm.toml -D variant=shift
 	bash tests/reset_xcheck/run.sh
 	bash tests/scan_shift/run.sh $(results)/6_final.odb
+	bash tests/scan_capture/run.sh $(results)/6_final.odb
 	HOLD_DB=$(results)/6_final.odb openroad -no_init -exit tests/hold_area.tcl
 
 # layout picture of a database (runs/layout.png is made by this target)

@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 variant = "func"
+flow_variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/adm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/adm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/adm/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/adm/$flow_variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/adm/$flow_variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/adm/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -53,3 +54,19 @@ uncertainty_ns = [0.05, 0.3]
 [[mutants.keep]]
 module = "loc_dl"
 reason = "the netlist that Yosys writes for its queue write simulates wrongly under Verilator 5.046 (negative part-select base)"
+
+[[coverage.exclude]]
+module = "ul_remap"
+text = ["tail0_valid ? tail0_addr", "tail0_valid ? tail0_word", "if (head0_valid) begin",
+        "tail1_valid ? tail1_addr", "tail1_valid ? tail1_word", "if (head1_valid) begin"]
+reason = "downstream slots reach ul_remap at most two cycles in a row (slots 6 and 7 complete in one word), so a bank's write queue never holds a second slot"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["else if (mismatch != 14'd0)"]
+reason = "a miscompare needs a defective memory; the memory models have no fault and the bench may not force one inside the design"
+
+[[coverage.exclude]]
+module = "up_framer"
+text = ["slot_q <= slot_ok ? ul_slot_data : 30'd0;"]
+reason = "ul_remap runs every core frame in sync once the 256-cycle table clear is over, and sync takes two hyperframes after any reset, so every slot that the framer takes is presented"

@@ -747,6 +747,9 @@ class adm_env;
     commit(target);
     u_sw = m.dl_swap_u[$];
     wait_until_u(u_sw + 48);
+    // carrier 0 moves to a free region; the period collected under the old base still drains from it
+    reg_write1(R_CARRIER_CFG + 0, {1'b1, 6'h0, 9'd256});
+    wait_frames(40);
     wait_acks();
     if (vif.tst_mbist_done || vif.tst_mbist_fail) m.fail("MBIST outputs high before a session");
 
@@ -882,6 +885,8 @@ class adm_env;
     d = '{16'h00F0, 16'h0F00, 16'h0001};
     reg_write(R_UL_COPY0 + 2, d, 2);
     reg_read(R_UL_COPY0 + 2, v);
+    reg_write1(R_VS_RANGE, 16'h3F08);
+    reg_expect(R_VS_RANGE, 16'h3F10, "VS_FIRST written below 16");
     d = '{16'h1};
     xfer(m.pkt_write_table(0, 'h300, d), e);
     xfer(m.pkt_write_table(0, 'h0F8, d), e);
@@ -912,6 +917,8 @@ class adm_env;
     wait_acks();
     reg_read(R_FWD_DROPS, v);
     wait_x(90);
+    d.delete();
+    for (int i = 0; i < 16; i++) d.push_back(16'($urandom()));
     m.send_up(m.pkt_write_table(4, 'h120, d));
     // from downstream: a bad CRC and a packet that is no acknowledgement
     d.delete();
@@ -1254,6 +1261,9 @@ class adm_env;
       m.dn_restart(tl, m.up_time(k + 256));
       m.ul_mon_reset();
       m.ul_zero_check = 1;
+      // the frame that lost sync still leaves downstream with its K28.5, so the
+      // downstream monitor starts over only once that port has run empty
+      m.dl_mon_reset();
     end else begin
       while (m.x_of(m.dn_v) < 16 || m.x_of(m.dn_v) > 200) @(posedge vif.clk_dn);
       k = m.dn_next_k($realtime) + 3 * 256;
@@ -1336,6 +1346,10 @@ class adm_env;
     z = '{16'd16, 16'd64, 16'd32, 16'd32, 16'd32, 16'd64};
     reg_write(R_CARRIER_SIZE, z);
     reg_write(R_CARRIER_CFG, c);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(R_CARRIER_CFG + i, v);
+      reg_read(R_CARRIER_SIZE + i, v);
+    end
     dl = sparse(dl_full(1, 14, 0, 4, 0), 10);
     ul = new;
     for (int f = 0; f < 16; f++)

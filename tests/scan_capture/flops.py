@@ -26,9 +26,11 @@ for chain in chains:
     trees = [cell[2] for cell in chain["cells"] if cell[1] == "flop"]
     if len(names) != chain["length"]:
         problems.append("chain %d lists %d flops, length %d" % (chain["chain"], len(names), chain["length"]))
-    for tree in set(trees):
-        if not tree.endswith(str(chain["group"])) or chain["group"] != chain["chain"] // 4:
-            problems.append("chain %d of group %d holds a flop of tree %s" % (chain["chain"], chain["group"], tree))
+    if chain["group"] != chain["chain"] // 4:
+        problems.append("chain %d is in group %d" % (chain["chain"], chain["group"]))
+    for tree in sorted(set(trees)):
+        if not tree.endswith(str(chain["group"])):
+            problems.append("chain %d of group %d holds flops of tree %s" % (chain["chain"], chain["group"], tree))
     flops.extend(names)
 
 listed = set(flops)

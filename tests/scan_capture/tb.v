@@ -75,7 +75,7 @@ module scan_capture_tb;
                 root_edges[root] = root_edges[root] + 1;
                 if (stopped || $realtime - se_changed < SE_WAIT) begin
                     if (quiet_edges < 3)
-                        $display("shift clock root %0d (group %0d) rose at %0t ns, %0s", root, root / 3, $realtime,
+                        $display("shift clock root %0d (group %0d) rose at %0.1f ns, %0s", root, root / 3, $realtime,
                                  stopped ? "clk_tst stopped" : "too soon after tst_se changed");
                     quiet_edges = quiet_edges + 1;
                 end
@@ -86,7 +86,7 @@ module scan_capture_tb;
     always @(posedge clk_tst)
         if (stopped || $realtime - se_changed < SE_WAIT) begin
             if (quiet_edges < 3)
-                $display("clk_tst rose at %0t ns, too soon after tst_se changed", $realtime);
+                $display("clk_tst rose at %0.1f ns, too soon after tst_se changed", $realtime);
             quiet_edges = quiet_edges + 1;
         end
 
@@ -143,8 +143,8 @@ module scan_capture_tb;
             root_edges[index] = 0;
     endtask
 
-    // Shift MAX_LENGTH bits into every chain. When expected is given, tst_so is
-    // compared with it: bit 0 is on tst_so before the first edge, and the last flop
+    // Shift MAX_LENGTH bits into every chain. With compare set, tst_so is checked
+    // against expected. Bit 0 is on tst_so before the first edge, and the last flop
     // of a chain comes out first.
     integer unload_wrong [0:15];
 
@@ -278,13 +278,14 @@ module scan_capture_tb;
         clear_edges();
 
         // load
-        shift(0, 1'b0, {FLOPS{1'b0}});
+        shift(0, 1'b0, '0);
         check_edges("load", MAX_LENGTH);
         #1;
         check_load("load", 0);
         change_se("tst_se to 0", 1'b0);
 
-        // capture: one divider cycle, the flops sampled before each edge and after the last
+        // capture over one divider cycle
+        // The memory models are empty, so the registers beside the SRAMs capture 0.
         clear_edges();
         for (int step = 0; step < 4; step = step + 1) begin
             sample_q[step] = flop_q;
@@ -292,8 +293,6 @@ module scan_capture_tb;
             clocked[step] = ~flop_clk;
             pulse(group);
             clocked[step] = clocked[step] & clk_high;
-            if (group != step)
-                $display("capture edge %0d: tst_phase shows group %0d", step, group);
             result($sformatf("capture edge %0d reached group %0d", step, group), group != step);
             #5;
         end
@@ -334,10 +333,10 @@ module scan_capture_tb;
                     changed[chain] = changed[chain] + 1;
             end
             changed_total = changed_total + changed[chain];
-            result($sformatf("capture, chain %0d: %0d flops clocked or changed away from their group's edge", chain,
-                             edge_wrong[chain]), edge_wrong[chain]);
-            result($sformatf("capture, chain %0d: %0d flops did not capture their D", chain, race_wrong[chain]),
-                   race_wrong[chain]);
+            result($sformatf("capture, chain %0d: %0d of %0d flops clocked or changed away from their group's edge",
+                             chain, edge_wrong[chain], length_of(chain)), edge_wrong[chain]);
+            result($sformatf("capture, chain %0d: %0d of %0d flops did not capture their D", chain, race_wrong[chain],
+                             length_of(chain)), race_wrong[chain]);
         end
 
         // A capture that changes few flops points at a clock or scan-enable fault.
