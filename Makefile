@@ -7,8 +7,8 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route final gds check_floorplan check_scan check_placed \ picture
-	check_reset check_hold early bench ci signoff handoff
+.PHONY: synth floorplan place cts grt route final gds check_floorplan check_scan check_placed picture \
+	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
 synth floorplan place cts grt route:
@@ -33,6 +33,18 @@ check_placed:
 check_reset:
 	bash tests/reset_xcheck/run.sh
 	bash tests/reset_xcheck/bad_input.sh
+
+check_latency:
+	bash tests/latency/run.sh
+	bash tests/latency/bad_input.sh
+
+# scan simulations on the placed netlist (SCAN_ODB for another database)
+SCAN_ODB ?= $(placed)
+check_scan_shift:
+	bash tests/scan_shift/run.sh $(SCAN_ODB)
+
+check_scan_capture:
+	bash tests/scan_capture/run.sh $(SCAN_ODB)
 
 check_hold:
 	HOLD_DB=$(results)/5_route.odb openroad -no_init -exit tests/hold_area.tcl

@@ -166,7 +166,7 @@ Second review
      - The change of ``tst_se`` between the last shift edge and the capture edge is timed by no mode.
      - The specification makes the tester stop ``clk_tst`` while ``tst_se`` changes, for longer than its reported slow-corner delay.
      - scan shift simulation with load, capture and unload on the final netlist
-     - not built yet (listed)
+     - load, capture and unload passed on the placed netlist of run r1 (runs/scan_capture_first.rst); final netlist not yet
    * - S6
      - serious
      - Remap tables hold arbitrary entries after power-up, MBIST or a core reset, and a core reset can make a half-written shadow bank active.

@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(project)/flow/scan_stitch.tcl)
 
 # placement
 export PLACE_DENSITY ?= 0.60
+export PRE_DETAIL_PLACE_TCL = $(project)/flow/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(project)/flow/connect.tcl
 
 # clock tree
@@ -58,6 +59,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export ADM_FUNC_SDC = $(SDC_FILE)
 export ADM_SHIFT_SDC = $(project)/constraints/shift.sdc
 export ADM_CAPTURE_SDC = $(project)/constraints/capture.sdc
+
+# Where an input selects the clock ahead of a port's reference pin, report_checks
+# -from does not end, so the stage reports are left out.
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
