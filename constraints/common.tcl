@@ -26,28 +26,29 @@ set_input_delay 0.0 -clock clk_tst $asynchronous
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
-# Every synchronizer's first stage takes a signal of another clock: Gray pointer bits,
-# the other side's reset, single-bit requests. The FIFO words are written in one clock
-# and read in the other once the synchronized pointer shows them, so they are stable
-# when read. The downstream TX half latches its fill when it starts and toggles a flag,
-# whose synchronized edge loads the core copy, and the fill is stable for many cycles
-# by then. In func mode these paths cross unrelated clocks, so they are bounded and
-# their hold is not checked. In the test modes both ends run on shift clocks of one
-# divider, so they stay ordinary paths with their hold checked.
+# In func mode the paths below cross unrelated clocks, so they are bounded and their
+# hold is not checked. In the test modes both ends run on shift clocks of one divider,
+# so they stay ordinary paths with their hold checked.
 if { [llength [get_clocks -quiet shift_clk*]] == 0 } {
   set first_stages [get_pins *.stage1_q*/D]
+  # Every synchronizer's first stage takes a signal of another clock: Gray pointer
+  # bits, the other side's reset, single-bit toggles.
   set_max_delay 8.0 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
 
   foreach fifo {u_up_rx_fifo u_up_tx_fifo u_dn_rx_fifo u_dn_tx_fifo} {
     set words [get_cells $fifo.g_row*word_q*]
     set heads [get_cells $fifo.data_q*]
+    # FIFO words are written in one clock and read in the other once the synchronized
+    # pointer shows them, so they are stable when read.
     set_max_delay 8.0 -ignore_clock_latency -from $words -to $heads
     set_false_path -hold -from $words -to $heads
   }
 
   set fill [get_cells u_dn_tx_fifo.*g_dn_tx_read.fill_q*]
   set fill_core [get_cells u_dn_tx_fifo.*g_dn_tx_read.wr_fill_q*]
+  # The downstream TX fill is latched at the start and loaded into the core copy on
+  # a synchronized toggle edge, many cycles after it settles.
   set_max_delay 8.0 -ignore_clock_latency -from $fill -to $fill_core
   set_false_path -hold -from $fill -to $fill_core
 }
