@@ -701,8 +701,12 @@ class adm_env;
     if (vif.tst_phase != 0) m.fail("tst_phase not 0 in reset");
     dir = -1;
     vif.rq_tst_n = 1;
-    phase_follow(1200, dir, 1);
+    // fill every chain with random data before the power window
+    phase_follow(2800, dir, 1);
     if (dir < 0) m.fail("tst_phase never moves");
+    $display("FIGURE shift_start_ns %0d", longint'($realtime));
+    phase_follow(800, dir, 0);
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     // a reset in every divider state
     for (int i = 0; i < 4; i++) begin
       st = 2'b00;
