@@ -60,16 +60,10 @@ early:
 ci:
 	@bash tests/ci_steps.sh
 
-# the whole sign-off from a clean checkout (hours)
+# the whole sign-off from a clean checkout (hours): flow to GDS, both variants
+# and the project's own checks on the final database
 signoff:
-	$(orfs) finish
-	$(orfs) gds
-	signoff run signoff/adm.toml -D variant=func
-	signoff run signoff/adm.toml -D variant=shift
-	bash tests/reset_xcheck/run.sh
-	bash tests/scan_shift/run.sh $(results)/6_final.odb
-	bash tests/scan_capture/run.sh $(results)/6_final.odb
-	HOLD_DB=$(results)/6_final.odb openroad -no_init -exit tests/hold_area.tcl
+	@bash tests/signoff_steps.sh
 
 # layout picture of a database (runs/layout.png is made by this target)
 PICTURE_ODB ?= $(placed)

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# the whole sign-off from a clean checkout: flow to GDS, both sign-off variants,
+# then the project's own checks on the final database; every step runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+results=build/flow/results/ihp-sg13g2/adm/${FLOW_VARIANT:-base}
+final=$results/6_final.odb
+passed=0
+failed=0
+failed_steps=()
+step() {
+  local name=$1
+  shift
+  echo "=== sign-off step: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+step "flow to GDS" make --no-print-directory gds
+for variant in func shift; do
+  step "sign-off, variant $variant" bash -c "signoff run signoff/adm.toml -D variant=$variant -D flow_variant=${FLOW_VARIANT:-base} \
+    | tee build/signoff-$variant.log; grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff-$variant.log"
+  step "IR maps, variant $variant" bash tests/ir_map/run.sh build/signoff/adm-$variant build/ir_map/$variant
+done
+step "IR maps, bad input" bash tests/ir_map/bad_input.sh
+step "four-state reset simulation" make --no-print-directory check_reset
+step "forwarding latency" make --no-print-directory check_latency
+step "scan shift on the final netlist" bash tests/scan_shift/run.sh "$final"
+step "scan shift, bad input" bash tests/scan_shift/bad_input.sh "$final"
+step "scan load, capture and unload on the final netlist" bash tests/scan_capture/run.sh "$final"
+step "scan capture, bad input" bash tests/scan_capture/bad_input.sh "$final"
+step "chains and groups" openroad -no_init -exit -db "$final" tests/check_scan.tcl
+step "hold-buffer area" env HOLD_DB="$final" openroad -no_init -exit tests/hold_area.tcl
+step "hold-buffer area, bad input" bash tests/hold_area_bad_input.sh "$final"
+
+for name in "${failed_steps[@]}"; do
+  echo "signoff: failed step: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
