@@ -7,12 +7,20 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route final gds check_floorplan check_scan check_placed picture \
+.PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
 synth floorplan place cts grt route:
 	$(orfs) $@
+
+# last repairs on the routed database, timed against the sign-off extraction;
+# make final and make gds then finish from its 5_route.odb
+eco:
+	EXTRACT_ODB=$(results)/5_3_fillcell.odb EXTRACT_SPEF=$(results)/5_3_fillcell.spef \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
+	ECO_IN=$(results)/5_3_fillcell.odb ECO_SPEF=$(results)/5_3_fillcell.spef ECO_OUT=$(results)/5_route.odb \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl
 
 final:
 	$(orfs) finish

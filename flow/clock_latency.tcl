@@ -27,7 +27,7 @@ proc tree_sinks { net } {
   return $sinks
 }
 
-# rising-edge arrival at each pin, late at the slow corner and early at the fast one
+# rising-edge arrival at each pin, latest and earliest over the corners loaded
 proc sink_arrivals { names } {
   set late {}
   set early {}
@@ -68,7 +68,7 @@ proc report_tree_latency { label names } {
 proc report_clock_trees { } {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
-  puts "latency: rising edge in ns, min / mean / max, late at slow and early at fast"
+  puts "latency: rising edge in ns, min / mean / max, late and early over the corners loaded"
   set muxes [lsort [lmap inst [$block getInsts] {
     if { [regexp {u_cmux_(core|up|dn)[0-3]\.u_cell$} [$inst getName]] } { set inst } else { continue }
   }]]

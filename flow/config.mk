@@ -55,18 +55,23 @@ export POST_CTS_TCL = $(project)/flow/cts_post.tcl
 
 # repair after the tree, in every mode (cts_post.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.1
+# antenna diodes come after the route's repair_design
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export ADM_FUNC_SDC = $(SDC_FILE)
 export ADM_SHIFT_SDC = $(project)/constraints/shift.sdc
 export ADM_CAPTURE_SDC = $(project)/constraints/capture.sdc
 
-# Where an input selects the clock ahead of a port's reference pin, report_checks
-# -from does not end, so the stage reports are left out.
+# report_checks -from can run without end where an input selects the clock ahead
+# of a port's reference pin (tst_mode at the clock muxes), so the stage reports
+# are left out.
 export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(project)/flow/route_sram_inputs.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # sram branch
 # The SRAMs get a plain buffered branch from the root of their tree, which
@@ -72,6 +71,45 @@ foreach root_name $::sram_clock_roots {
     utl::error FLW 911 "sram clock: no driver or tree buffer on $root_name"
   }
 
+  # The latency balancer delays this tree ahead of its clock mux, because the
+  # registers behind it are fewer than in the other trees of the clock. Its
+  # delay buffers move behind the mux onto the registers' side, so that the
+  # SRAMs do not wait for them.
+  foreach input [$driver getITerms] {
+    if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+      continue
+    }
+    set chain {}
+    set net [$input getNet]
+    while { 1 } {
+      set source [lindex [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } { set iterm } else { continue } }] 0]
+      if { $source == "" || ![string match delaybuf_* [[$source getInst] getName]]
+           || [llength [$net getITerms]] != 2 } {
+        break
+      }
+      set chain [linsert $chain 0 [$source getInst]]
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    if { ![llength $chain] } {
+      continue
+    }
+    set tail [[[lindex $chain end] findITerm X] getNet]
+    set tree_inputs [lmap iterm [$root getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+    $input disconnect
+    $input connect $net
+    set first [[lindex $chain 0] findITerm A]
+    $first disconnect
+    $first connect $root
+    foreach iterm $tree_inputs {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    foreach inst $chain {
+      $inst setLocation {*}[$driver getLocation]
+    }
+    puts "sram clock: [llength $chain] delay buffers moved behind [$driver getName]"
+  }
+
   # one leaf for each SRAM, just outside the edge that holds its clock pins
   set leaves {}
   foreach entry $::sram_clock_pins {
@@ -107,6 +145,13 @@ foreach root_name $::sram_clock_roots {
 }
 puts "sram clock: $::branch_count buffers on [llength $branches] branches"
 
+# The tree builder moves the clock muxes to their sinks, which leaves the shift
+# clock nets from the divider long. repair_design runs ahead of the first
+# sta::clear_sta, after which it fails on pins it kept from its earlier run
+# (ORD-2018).
+estimate_parasitics -placement
+repair_design_helper
+
 # timing modes
 set ::clock_tree_built 1
 set ::project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -114,7 +159,8 @@ set ::project_dir [file dirname [file dirname [file normalize [info script]]]]
 # The constraints source constraints/common.tcl from the project root. The port
 # budgets' helper keeps the pins that got a reference pin across sessions, and
 # would refuse the next mode's delays on the same ports, so its list is cleared
-# together with the timer.
+# together with the timer. Parasitics are estimated before the clocks exist,
+# because estimate_parasitics skips the nets of ideal clocks.
 proc read_mode { sdc } {
   sta::clear_sta
   if { [info exists ::clock_arrival::referenced] } {
@@ -136,21 +182,84 @@ proc report_mode { mode } {
 }
 
 read_mode $::env(ADM_FUNC_SDC)
+
+# clock pin slew
+# A few sinks sit far from their tree's leaves. Sign-off holds clock pins to
+# 150 ps at the typical corner, so any pin above that at the slow corner gets
+# a buffer of its own next to it.
+set slew_limit 0.150
+set slow_pins {}
+foreach pin [concat [sta::all_registers -clock_pins] [lmap entry $::sram_clock_pins { sta::find_pin [join [lrange $entry 0 1] /] }]] {
+  if { [get_property $pin slew_max] > $slew_limit } {
+    dict lappend slow_pins [get_nets -of_objects $pin] $pin
+  }
+}
+dict for {net pins} $slow_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  }
+  set index [incr ::branch_count]
+  insert_buffer -net $net -load_pins $pins -buffer_cell [$::branch_master getName] \
+    -buffer_name clock_pin_buffer_$index -net_name clock_pin_$index -location [list [mean $xs] [mean $ys]]
+  puts "clock pin slew: [llength $pins] pins of [get_full_name $net] buffered"
+}
+estimate_parasitics -placement
+
 report_clock_trees
 report_mode "func after the tree"
 repair_timing_helper
 report_mode "func after repair"
 
-foreach mode {SHIFT CAPTURE} {
-  read_mode $::env(ADM_${mode}_SDC)
-  report_mode "[string tolower $mode] before hold repair"
-  repair_timing_helper -hold
-  report_mode "[string tolower $mode] after hold repair"
-}
+# In the test modes rst_tst_n reaches every register through the reset muxes,
+# bounded by a max delay, and the placed reset tree of small buffers misses it.
+# Those paths are the same in both test modes, so shift alone repairs setup.
+# No later stage repairs a test mode, so the margin covers routing.
+read_mode $::env(ADM_SHIFT_SDC)
+report_mode "shift before repair"
+repair_timing_helper -setup -setup_margin 0.5
+repair_timing_helper -hold
+report_mode "shift after repair"
+
+read_mode $::env(ADM_CAPTURE_SDC)
+report_mode "capture before repair"
+repair_timing_helper -hold
+report_mode "capture after repair"
 
 read_mode $::env(ADM_FUNC_SDC)
 repair_timing_helper -setup
 report_mode "func after the last setup repair"
+
+# sram input slew
+# The SRAM views allow 0.595 ns of input slew at the slow corner and 0.38 ns at
+# the fast one. repair_design leaves inputs whose only driver size is too weak
+# for the wire, so every input above 0.4 ns at the slow corner gets a buffer
+# next to its pin.
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin slew_max] <= 0.4 } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set index [incr ::branch_count]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -buffer_name sram_input_buffer_$index -net_name sram_input_$index \
+      -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    incr sram_inputs
+  }
+}
+puts "sram input slew: $sram_inputs pins buffered"
 
 detailed_placement
 check_placement -verbose

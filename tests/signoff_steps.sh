@@ -20,7 +20,9 @@ step() {
   fi
 }
 
-step "flow to GDS" make --no-print-directory gds
+step "flow to detailed routing" make --no-print-directory route
+step "repairs on the routed database" make --no-print-directory eco
+step "finishing and GDS" make --no-print-directory gds
 for variant in func shift; do
   step "sign-off, variant $variant" bash -c "signoff run signoff/adm.toml -D variant=$variant -D flow_variant=${FLOW_VARIANT:-base} \
     | tee build/signoff-$variant.log; grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff-$variant.log"

@@ -55,8 +55,9 @@ def colour(fraction):
     return stops[low] * (1.0 - part) + stops[low + 1] * part
 
 
-folder, out_folder, scale_mv = Path(sys.argv[1]), Path(sys.argv[2]), float(sys.argv[3])
-width = int(sys.argv[4]) if len(sys.argv) > 4 else 600
+folder, out_folder = Path(sys.argv[1]), Path(sys.argv[2])
+supply_v, scale_mv = float(sys.argv[3]), float(sys.argv[4])
+width = int(sys.argv[5]) if len(sys.argv) > 5 else 600
 files = sorted(folder.glob("*.voltage.csv"))
 if not files:
     sys.exit(f"ir map: no *.voltage.csv in {folder}")
@@ -69,7 +70,7 @@ for path in files:
 
     # a ground net rises above its pins, a supply net falls below them
     ground = volts.max() < 0.3
-    drop_mv = 1000.0 * (volts - volts.min() if ground else volts.max() - volts)
+    drop_mv = 1000.0 * (volts if ground else supply_v - volts)
 
     # each pixel shows the worst drop of the nodes in it
     height = max(1, int(round(width * (y.max() - y.min()) / max(x.max() - x.min(), 1e-9))))

@@ -1,0 +1,160 @@
+# last repairs on the routed database, then an incremental route of what changed
+# usage: ECO_IN=<odb> ECO_SPEF=<spef of ECO_IN> ECO_OUT=<odb> openroad -exit -threads N flow/eco.tcl
+# The database is timed as sign-off times it: parasitics from flow/extract.tcl,
+# the committed func constraints, every corner. Only pins that miss get a
+# cell, so the rest of the routing stays as it was.
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set work [file rootname $::env(ECO_OUT)]
+
+# corners
+define_corners slow typ fast
+foreach {corner cells suffix} {
+  slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+  typ sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  foreach sram $srams {
+    read_liberty -corner $corner $sram_lib/${sram}_$suffix.lib
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $platform/setRC.tcl
+
+set ::clock_tree_built 1
+set here [pwd]
+cd $project_dir
+read_sdc constraints/func.sdc
+cd $here
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc pin_center { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
+}
+
+# misses
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 500 -endpoint_path_count 1] {
+  lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+with_output_to_variable checks { report_check_types -max_slew -max_capacitance -violators }
+set section ""
+set slew_pins {}
+set cap_pins {}
+foreach line [split $checks "\n"] {
+  if { [regexp {^max (slew|capacitance)} $line -> kind] } {
+    set section $kind
+  } elseif { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+    lappend [expr { $section == "slew" ? "slew_pins" : "cap_pins" }] $name
+  }
+}
+puts "eco: [llength $hold_ends] hold endpoints, [llength $slew_pins] slew pins, [llength $cap_pins] capacitance pins"
+
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $project_dir/flow/fastroute.tcl
+global_route -start_incremental
+remove_fillers
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
+set added 0
+
+# hold
+# A delay cell at the pin, one for each 0.25 ns short at the fast corner,
+# where setup has a nanosecond to spare.
+foreach end $hold_ends {
+  lassign $end name slack
+  set pin [sta::find_pin $name]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+  if { $setup < 1.0 } {
+    puts "eco: hold at $name ($slack ns) left, setup slack $setup ns"
+    continue
+  }
+  set count [expr { int(ceil((0.05 - $slack) / 0.25)) }]
+  for { set step 0 } { $step < $count } { incr step } {
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+      -buffer_name eco_hold_[incr added] -net_name eco_hold_$added -location [pin_center $pin]
+  }
+  puts "eco: hold at $name ($slack ns), $count delay cells"
+}
+
+# slew at an input: a buffer next to the pin
+foreach name $slew_pins {
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" || [get_property $pin direction] != "input" } {
+    puts "eco: slew at $name left"
+    continue
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_buf_4 \
+    -buffer_name eco_slew_[incr added] -net_name eco_slew_$added -location [pin_center $pin]
+}
+
+# capacitance at an output: a buffer next to the driver takes the whole net
+foreach name $cap_pins {
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" || [get_property $pin direction] != "output" } {
+    puts "eco: capacitance at $name left"
+    continue
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+    -buffer_name eco_load_[incr added] -net_name eco_load_$added -location [pin_center $pin]
+}
+puts "eco: $added cells added"
+
+# legal places and fill
+detailed_placement
+check_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# A net whose pins changed, or that reaches a cell that moved, loses its
+# wires and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]] }]
+  foreach iterm [$net getITerms] {
+    if { $changed } {
+      break
+    }
+    set inst [$iterm getInst]
+    if { ![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] != [$inst getLocation] } {
+      set changed 1
+    }
+  }
+  if { $changed && ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets routed again"
+
+global_route -end_incremental
+set route_args [list -verbose 1 -output_drc $work.drc.rpt]
+detailed_route {*}$route_args
+
+# antennas on the routed-again nets; the diodes need room, so the fill makes way
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  remove_fillers
+  repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas
+
+write_db $::env(ECO_OUT)
