@@ -71,7 +71,6 @@ export SKIP_REPORT_METRICS = 1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export POST_GLOBAL_ROUTE_TCL = $(project)/flow/route_sram_inputs.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

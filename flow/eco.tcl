@@ -45,18 +45,67 @@ set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 500 -endpoint_path_count 1] {
   lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
-with_output_to_variable checks { report_check_types -max_slew -max_capacitance -violators }
-set section ""
 set slew_pins {}
 set cap_pins {}
-foreach line [split $checks "\n"] {
-  if { [regexp {^max (slew|capacitance)} $line -> kind] } {
-    set section $kind
-  } elseif { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
-    lappend [expr { $section == "slew" ? "slew_pins" : "cap_pins" }] $name
+foreach scene {slow typ fast} {
+  with_output_to_variable checks { report_check_types -scenes $scene -max_slew -max_capacitance -violators }
+  set section ""
+  foreach line [split $checks "\n"] {
+    if { [regexp {^max (slew|capacitance)} $line -> kind] } {
+      set section $kind
+    } elseif { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      if { $section == "slew" && $name ni $slew_pins } {
+        lappend slew_pins $name
+      } elseif { $section == "capacitance" && $name ni $cap_pins } {
+        lappend cap_pins $name
+      }
+    }
   }
 }
+
+# SRAM inputs within 0.1 ns of the slow corner's 0.6 ns count as misses too,
+# because the nets routed again can only get longer
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if { ![get_property $pin is_clock] && [get_property $pin slew_max] > 0.5 && $name ni $slew_pins } {
+      lappend slew_pins $name
+    }
+  }
+}
+
+# loads within 10% of the limits: 300 fF on a cell output, 64 fF on an SRAM's
+foreach net [get_nets *] {
+  set load [$net capacitance [sta::cmd_scene] max]
+  if { $load < 5.5e-14 } {
+    continue
+  }
+  if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set master [[[sta::sta_to_db_pin $driver] getInst] getMaster]
+    set strong [regexp {^sg13g2_(buf|inv)_(8|16)$} [$master getName]]
+    if { ([$master isBlock] || ($load > 2.7e-13 && !$strong)) && ![get_property $driver is_clock]
+         && [get_full_name $driver] ni $cap_pins } {
+      lappend cap_pins [get_full_name $driver]
+    }
+  }
+}
+
 puts "eco: [llength $hold_ends] hold endpoints, [llength $slew_pins] slew pins, [llength $cap_pins] capacitance pins"
+if { [info exists ::env(ECO_LIST_ONLY)] } {
+  puts "eco: slew at $slew_pins"
+  puts "eco: capacitance at $cap_pins"
+  exit
+}
 
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -92,27 +141,50 @@ foreach end $hold_ends {
   puts "eco: hold at $name ($slack ns), $count delay cells"
 }
 
-# slew at an input: a buffer next to the pin
+# slew at an input: a large driver where the driver is a buffer or inverter,
+# and a buffer next to the pin where the pin is an SRAM's
+set resized {}
 foreach name $slew_pins {
   set pin [sta::find_pin $name]
   if { $pin == "NULL" || [get_property $pin direction] != "input" } {
     puts "eco: slew at $name left"
     continue
   }
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_buf_4 \
-    -buffer_name eco_slew_[incr added] -net_name eco_slew_$added -location [pin_center $pin]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && [get_full_name $inst] ni $resized } {
+      replace_cell $inst sg13g2_${kind}_16
+      lappend resized [get_full_name $inst]
+    }
+  }
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -buffer_name eco_slew_[incr added] -net_name eco_slew_$added -location [pin_center $pin]
+  }
 }
 
-# capacitance at an output: a buffer next to the driver takes the whole net
+# capacitance at an output: a buffer or inverter is made large, any other
+# driver gets a buffer next to it that takes the whole net
 foreach name $cap_pins {
   set pin [sta::find_pin $name]
   if { $pin == "NULL" || [get_property $pin direction] != "output" } {
     puts "eco: capacitance at $name left"
     continue
   }
+  set inst [get_cells -of_objects $pin]
+  if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $inst ref_name] -> kind] } {
+    if { [get_full_name $inst] ni $resized } {
+      replace_cell $inst sg13g2_${kind}_16
+      lappend resized [get_full_name $inst]
+    }
+    continue
+  }
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
     -buffer_name eco_load_[incr added] -net_name eco_load_$added -location [pin_center $pin]
 }
+puts "eco: [llength $resized] drivers resized"
 puts "eco: $added cells added"
 
 # legal places and fill
