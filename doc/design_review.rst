@@ -104,13 +104,13 @@ First review
      - The two edge buses on TopMetal1 cannot both be reached by TopMetal1 stripes.
      - The other rail's stripes cross the inner bus on short Metal5 bridges with via arrays.
      - IR estimate at the first placed run; sign-off ``ir`` in both variants
-     - not run yet
+     - sign-off ir passed on run base: 0.96% (func, ``test=workload``) and 0.45% (shift, ``test=shift_random``) against 1.6%
    * - R14
      - minor
      - SRAM input hold at the slow corner needs 3 to 6.5% of cell area in delay cells.
      - Bit masks tied high, one BIST pattern register, SRAM clock pins fed early.
      - hold-buffer area at the first clock-tree run
-     - not run yet
+     - 392 hold buffers, 0.52% of cell area on run base; SRAM clock pins 0.36 ns ahead of their registers after the tree
    * - R15
      - minor
      - Ten SRAMs with 40 um channels failed global route.
@@ -160,13 +160,13 @@ Second review
      - One domain's reset clears the other domain's FIFO flops asynchronously, in the setup window of running logic.
      - The other side's reset is synchronized into each half's clock for assertion and release and used as a synchronous clear; the minimum reset length covers it.
      - reset runs; crossings check
-     - ``test=reset_sweep`` passed; crossings check not run
+     - ``test=reset_sweep`` passed; sign-off crossings passed on run base
    * - S5
      - serious
      - The change of ``tst_se`` between the last shift edge and the capture edge is timed by no mode.
      - The specification makes the tester stop ``clk_tst`` while ``tst_se`` changes, for longer than its reported slow-corner delay.
      - scan shift simulation with load, capture and unload on the final netlist
-     - load, capture and unload passed on the placed netlist of run r1 (runs/scan_capture_first.rst); final netlist not yet
+     - load, capture and unload passed on the final netlist of run base (103 checks, ``tst_se`` delay 7.4 ns at the slow corner, so an 18 ns wait)
    * - S6
      - serious
      - Remap tables hold arbitrary entries after power-up, MBIST or a core reset, and a core reset can make a half-written shadow bank active.

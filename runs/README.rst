@@ -59,3 +59,33 @@ give the tool's lines, the cause and the fix.
      - not run
      - 1,066,858
      - place_r1.rst
+   * - ``r2``
+     - c6f1bf8, scan enable and test mode buffered before detailed placement
+     - detailed placement
+     - as r1
+     - as r1
+     - not run
+     - not run
+     - not run
+     - not measured
+     - commit a2c1c10
+   * - ``base``
+     - c6f1bf8, whole flow from a clean build folder
+     - GDS, whole sign-off in both variants
+     - func met at sign-off; shift and capture -0.099 (one path)
+     - -0.099 in shift and capture
+     - -0.277 (fast, 13 func endpoints)
+     - 0
+     - 0 router, DRC and LVS passed
+     - 1,222,000
+     - route_base.rst, signoff_base.rst
+   * - ``e1``
+     - ECO stage (first version) on base
+     - GDS, partial sign-off
+     - func +0.101; shift and capture -0.086
+     - -0.086 in shift and capture
+     - +0.001 (fast)
+     - 0
+     - 0 router; 1 antenna
+     - 1,223,261
+     - eco.rst

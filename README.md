@@ -7,42 +7,50 @@ them to new downstream slots and frames, and builds every uplink slot from the
 downstream port, the local radio or their saturating sum. It is one flat block
 in IHP SG13G2 at 115 MHz with 14 SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, clock, scan
-and repair scripts.
+and repair scripts. The RTL is frozen at commit c6f1bf8 (specification,
+section RTL freeze): later RTL changes need a reason from a report, a review
+or a failing test.
 
-![placed layout](runs/layout.png)
+![routed layout of run base](runs/layout_routed.png)
 
-The design is **not signed off**. The table below gives each target against
-the latest measured result, the run that made it and its state.
+The design is **not signed off**. The whole sign-off has run on both variants
+of the routed run `base`; what it failed stands in `signoff/pending`. The
+table gives each target against the latest measured result and the run that
+made it. Runs are described in `runs/README.rst`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock | 115 MHz (8.695 ns) | WNS -1.04 ns at placement (functional paths, ideal clocks, `constraints/func.sdc`); -0.01 ns in run `int1` | `int2` (RTL of eb5eeaa) | open: the local-uplink address path in `ul_remap` |
-| placed slow-corner WNS on `clk_core` | no worse than -0.43 ns | -1.04 ns | `int2` | open |
-| cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 97,773 after synthesis, about 47,800 without buffers and ties, at 12 carriers | `int2` | off the estimate, see the specification, section Size |
-| utilization less the keep-out | 52% at the floorplan | 51.9% at the floorplan, 53.9% placed | `int2` | met |
-| keep-out, pin sides, macro orientation and spacing | as planned | 1,529 of 1,529 floorplan checks | `int2` | met |
-| scan groups and chains | 23 to 27% a group, chains within 5% | 24.65 to 25.83%, chains 637 to 668 flops | `int2` | met at placement |
-| global-route overflow | 0 | 0 (trial global route) | `base` | met once; not repeated |
-| throughput | 990 slots per 1,000 cycles | 1,000 | sign-off bench, `runs/bench_first.rst` | met |
-| testbench on the RTL | every run passes | 9 of 11 runs pass; `shift_random` and `resets` fail on listed RTL faults | sign-off bench | open |
-| forwarding latency | at most 11 cycles, identical after relock | not measured: no latency test yet | | open |
-| hold in func and shift, hold buffers under 10% of cell area | clean, under 10% | not run: no clock tree yet | | open |
-| static IR drop at 1.25x full-load and 1.25x shift power | 2% (1.6% at the workload's power) | not run with sign-off; a pre-tree estimate of the flow gave 11.8 mV (1.0%) on VSS | `base` | open |
-| DRC, LVS, antennas, sign-off timing | clean | not run: no routed database yet | | open |
-| MBIST on the final netlist | passes | not run | | open |
+| clock | 115 MHz (8.695 ns) | func setup slack at sign-off +0.10 ns (slow), +2.0 ns (typical), +2.8 ns (fast) | `e1` (ECO on `base`), partial sign-off | met in func |
+| placed slow-corner WNS on `clk_core` | no worse than -0.43 ns | +0.31 ns (ideal clocks) | `r1` (RTL c6f1bf8) | met |
+| hold in func, shift and capture | no miss at any corner | `base`: 13 func endpoints miss, worst -0.28 ns (fast, `tst_si` to scan data pins) and -0.07 ns at an SRAM input (slow); `e1`: none, worst +0.001 ns | `base` whole sign-off, `e1` partial | met after the ECO stage |
+| setup in shift and capture | no miss | -0.09 ns on one path between scan groups (`car[9]` drain count to `loc_dl`) | `base`, `e1` | open |
+| electrical (slew, capacitance) | Liberty and SDC limits | `base`: 76 SRAM and test-net pins over slew, 5 over capacitance; `e1`: 29 over slew (one test-mode net), 4 over capacitance | `base`, `e1` | open |
+| hold buffers | under 10% of cell area | 392 buffers, 0.52% | `base`, `tests/hold_area.tcl` | met |
+| static IR drop | 1.6% (the requirements' 2% at 1.25 times the workload's power) | 0.96% func (`test=workload`), 0.45% shift (`test=shift_random`) | `base` whole sign-off | met |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0, LVS 12 of 12 items | `base` whole sign-off | met |
+| DRC (kit deck) | clean | see `runs/signoff_base.rst` | `base` whole sign-off | see record |
+| cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 99,987 after synthesis, about 48,000 without buffers and ties, at 12 carriers | `r1` | off the estimate, see the specification, section Size |
+| utilization less the keep-out | 52% at the floorplan | 51.8% at the floorplan, 53.5% routed | `r1`, `e1` | met |
+| scan groups and chains | 23 to 27% a group, chains within 5% | 24.71 to 25.78%, chains 640 to 668 flops, 39 lockup latches | `r1`, `base` | met |
+| global-route overflow | 0 | 0 | `base` | met |
+| throughput | 990 slots per 1,000 cycles | 1,000 | bench2 | met |
+| testbench on the RTL and both netlists | every run passes | 11 of 11 runs on the RTL, the synthesized and the final netlist (gatesim, four starts each), `test=mbist` included | `base` whole sign-off | met |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off coverage, in CI | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutants, in CI | met |
+| forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 41 epochs | `runs/latency_first.rst` | met |
 
-Figures come from the runs recorded in `runs/`. The whole sign-off has not
-been run, because the design has not yet been routed; `signoff/pending` lists
-every miss that the runs made so far have shown.
+MBIST passing on the final netlist is judged by the sign-off's gate-level runs
+of `test=mbist` (gatesim), not by a script of the project's own.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design and bench (with mutants), the flow through global placement, the early sign-off on the placed database, and the floorplan and scan checks |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each saving its database under `build/flow` |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs both sign-off variants and the project's own checks (hours; outside CI; not run yet) |
-| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC, chain and group definitions into `build/handoff` (not run yet: no routed database) |
+| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, runs both sign-off variants and the project's own checks on the final database, and counts the steps (hours; outside CI) |
+| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC, chain and group definitions into `build/handoff` (not run yet) |
+| `make picture PICTURE_ODB=...` | the layout picture of a database |
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
@@ -56,8 +64,8 @@ SG13G2 kit under `$PDK_ROOT`. `build/` is local and never committed.
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for the modes func, shift and capture |
-| `flow/` | ORFS configuration and the project's hooks |
+| `flow/` | ORFS configuration, the project's hooks and the ECO stage |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `tests/` | the project's own checks and their test inputs |
+| `tests/` | the project's own checks, their bad inputs and test inputs |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `runs/` | run table, run records, layout pictures, IR maps and report excerpts |
