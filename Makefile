@@ -89,4 +89,4 @@ handoff:
 	  cp $(results)/$$view build/handoff/; \
 	done
 	cp build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm.lef build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm*.lib build/handoff/
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc build/handoff/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl build/handoff/

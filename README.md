@@ -49,7 +49,7 @@ of `test=mbist` (gatesim), not by a script of the project's own.
 | `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
 | `make signoff` | rebuilds everything from a clean checkout to GDS, runs both sign-off variants and the project's own checks on the final database, and counts the steps (hours; outside CI) |
-| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC, chain and group definitions into `build/handoff` (not run yet) |
+| `make handoff` | collects GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC, chain and group definitions into `build/handoff` (run on `base`: 50 s) |
 | `make picture PICTURE_ODB=...` | the layout picture of a database |
 
 Required tools, as installed on the build machine: `signoff` (the project's
