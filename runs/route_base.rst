@@ -61,3 +61,11 @@ of the standard-cell area (``tests/hold_area.tcl``).
      - 1,526
    * - fill, report and GDS
      - 152
+
+Run base was built while the clock tree hooks were still changing. It used
+``flow/cts_pre.tcl`` as committed, an earlier ``flow/cts_post.tcl`` (before the
+latency balancer's delay buffers moved behind the SRAM branch's mux), a hold
+margin of 0.03 ns and no slew or capacitance margin, where the committed
+``flow/config.mk`` now has 0.1 ns and 20%. The committed flow therefore does
+not rebuild base exactly. Run rel is the same RTL through the committed flow
+and ECO stage from a clean build folder (``runs/eco.rst``).
