@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the slow corner
-with ideal clocks before the clock tree, and cell area is without the macros.
+Each row is one flow run that decided something. Timing is at the slow corner,
+with ideal clocks before the clock tree and from the sign-off extraction
+after routing; cell area is without the macros.
 Hold is not reported before the tree. The records named in the last column
 give the tool's lines, the cause and the fix.
 
@@ -88,4 +89,24 @@ give the tool's lines, the cause and the fix.
      - 0
      - 0 router; 1 antenna
      - 1,223,261
+     - eco.rst
+   * - ``e2``
+     - ECO stage (committed version) on base
+     - GDS, partial sign-off
+     - +0.012 in every mode
+     - 0
+     - +0.003
+     - 0
+     - 0 router, 0 antenna
+     - 1,227,300
+     - eco.rst
+   * - ``rel``
+     - c6f1bf8, committed flow and ECO stage from a clean build folder
+     - GDS, sign-off without DRC in both variants
+     - -0.006 (func, two endpoints on the drain path)
+     - -0.009
+     - +0.017
+     - 0
+     - 0 router, 0 antenna; LVS passed; DRC not run
+     - 1,231,584
      - eco.rst

@@ -14,22 +14,24 @@ or a failing test.
 ![routed layout of run base](runs/layout_routed.png)
 
 The design is **not signed off**. The whole sign-off has run on both variants
-of the routed run `base`; what it failed stands in `signoff/pending`. The
-table gives each target against the latest measured result and the run that
-made it. Runs are described in `runs/README.rst`.
+of the routed run `base`; what it failed stands in `signoff/pending`. Run
+`rel`, the committed flow with its ECO stage from a clean build folder, has
+passed every check but DRC (not run on it), slack (6 ps) and electrical (3
+pins). The table gives each target against the latest measured result and
+the run that made it. Runs are described in `runs/README.rst`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup slack at sign-off +0.10 ns (slow), +2.0 ns (typical), +2.8 ns (fast) | `e1` (ECO on `base`), partial sign-off | met in func |
+| clock | 115 MHz (8.695 ns) | func setup slack at sign-off: base met (+0.09 ns slow), rel -0.006 ns on two endpoints of the drain path into `u_loc_dl.cur_left`, e2 +0.012 ns in every mode | `base`, `rel`, `e2` | met on base and e2, 6 ps short on rel |
 | placed slow-corner WNS on `clk_core` | no worse than -0.43 ns | +0.31 ns (ideal clocks) | `r1` (RTL c6f1bf8) | met |
-| hold in func, shift and capture | no miss at any corner | `base`: 13 func endpoints miss, worst -0.28 ns (fast, `tst_si` to scan data pins) and -0.07 ns at an SRAM input (slow); `e1`: none, worst +0.001 ns | `base` whole sign-off, `e1` partial | met after the ECO stage |
-| setup in shift and capture | no miss | -0.09 ns on one path between scan groups (`car[9]` drain count to `loc_dl`) | `base`, `e1` | open |
-| electrical (slew, capacitance) | Liberty and SDC limits | `base`: 76 SRAM and test-net pins over slew, 5 over capacitance; `e1`: 29 over slew (one test-mode net), 4 over capacitance | `base`, `e1` | open |
+| hold in func, shift and capture | no miss at any corner | base: 13 func endpoints miss, worst -0.28 ns (fast, `tst_si` to scan data pins); after the ECO stage none (rel +0.017 ns, e2 +0.003 ns) | `base` whole sign-off, `rel` and `e2` partial | met after the ECO stage |
+| setup in shift and capture | no miss | base -0.099 ns on one path between scan groups; rel and e2 met | `base`, `rel`, `e2` | met after the ECO stage |
+| electrical (slew, capacitance) | Liberty and SDC limits | base: 76 pins over slew, 5 over capacitance; rel: 2 SRAM inputs over slew (0.685 ns against 0.595), 1 load of 323 fF against 300 | `base`, `rel` | open |
 | hold buffers | under 10% of cell area | 392 buffers, 0.52% | `base`, `tests/hold_area.tcl` | met |
 | static IR drop | 1.6% (the requirements' 2% at 1.25 times the workload's power) | 0.96% func (`test=workload`), 0.45% shift (`test=shift_random`) | `base` whole sign-off | met |
 | routing, antennas, LVS | clean | router 0 violations, antennas 0, LVS 12 of 12 items | `base` whole sign-off | met |
-| DRC (kit deck) | clean | see `runs/signoff_base.rst` | `base` whole sign-off | see record |
-| cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 99,987 after synthesis, about 48,000 without buffers and ties, at 12 carriers | `r1` | off the estimate, see the specification, section Size |
+| DRC (kit deck) | clean | 3 of 3 items passed in both variants (2 h 7 min a run); not run on `rel` | `base` whole sign-off | met on base |
+| cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 99,973 after synthesis, 49,115 without buffers and ties (sign-off logic_cells), at 12 carriers | `base` | off the estimate, see the specification, section Size |
 | utilization less the keep-out | 52% at the floorplan | 51.8% at the floorplan, 53.5% routed | `r1`, `e1` | met |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.71 to 25.78%, chains 640 to 668 flops, 39 lockup latches | `r1`, `base` | met |
 | global-route overflow | 0 | 0 | `base` | met |
