@@ -110,3 +110,6 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; LVS passed; DRC not run
      - 1,231,584
      - eco.rst
+
+The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
+the hooks after placement, are recorded in cts_trials.rst.
