@@ -56,7 +56,7 @@ The run was made on the placed database of run r1 (RTL of c6f1bf8, shift
 clocks from the divider flops) and on that of b0 (older RTL with clock gates
 on the shift clocks), each in about 3 minutes with 3 compile jobs::
 
-   SCAN_CAPTURE_DIR=/var/cache/pordenone-adm/scan_capture/r1 \
+   SCAN_CAPTURE_DIR=build/scan/capture_r1 \
      bash tests/scan_capture/run.sh build/flow/results/ihp-sg13g2/adm/r1/3_place.odb
 
 Result
