@@ -20,7 +20,7 @@ give the tool's lines, the cause and the fix.
      - DRC
      - cell area (um2)
      - record
-   * - ``base``
+   * - ``p16``
      - f462508, 16 carriers
      - detailed placement
      - -0.16 at global placement, -3.01 after scan stitching
@@ -29,7 +29,7 @@ give the tool's lines, the cause and the fix.
      - 0 (trial global route)
      - not run
      - 1,042,195
-     - place_base.rst
+     - place_p16.rst
    * - ``int1``
      - 12 carriers, FIFO storage on its own tree
      - detailed placement

@@ -1,9 +1,10 @@
 First placement of the full design
 ==================================
 
-The flow ran from synthesis to detailed placement (flow variant ``base``) on
-the RTL of commit f462508 with ``NUM_CARRIERS`` = 16, four threads, the
-project's floorplan, grid and scan hooks, and the functional constraints.
+Run ``p16`` (flow variant ``base`` at the time) went from synthesis to
+detailed placement on the RTL of commit f462508 with ``NUM_CARRIERS`` = 16,
+four threads, the project's floorplan, grid and scan hooks, and the
+functional constraints.
 
 Synthesis gave 102,920 cells, 52,465 of them buffers, and 10,858 flops::
 
