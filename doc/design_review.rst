@@ -173,3 +173,34 @@ Second review
      - After every core reset and MBIST session all four table banks are cleared and bank 0 is made active.
      - configuration run after a core reset; ``test=mbist``
      - ``test=config`` and ``test=mbist`` passed
+
+Changes after the RTL freeze
+----------------------------
+
+Each change to ``rtl/`` after the freeze has a report or a failing test as
+its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - #
+     - reason
+     - change
+     - test or run
+     - result
+   * - F1
+     - The slowest functional path of every routed run runs from a carrier's ``drain_count`` through a ten-bit compare, a priority encoder, a carrier-number compare and a 12-way select into ``u_loc_dl.cur_left`` (+0.088 ns on run base, -0.006 ns on run rel at sign-off).
+     - Each carrier keeps ``drain_pending`` (enabled with a nonzero count) in a flop, and ``loc_dl`` picks its carrier one-hot and selects count and base by an AND-OR. The cycle behaviour is unchanged.
+     - sign-off slack; the bench
+     - pending the closure run
+   * - F2
+     - The MBIST outputs run from one controller to all 14 SRAMs across the die and miss the slew limit at the SRAM BIST address and enable pins (0.685 ns against 0.595 ns on run rel).
+     - The BIST inputs are registered again in each SRAM wrapper, one pattern bit a wrapper, and the compare waits one more cycle.
+     - sign-off electrical; ``test=mbist`` on the RTL and both netlists
+     - pending the closure run
+   * - F3
+     - The mutants of ``loc_dl`` could not run, because the queue write written as an indexed part-select becomes a part-select with a negative base in the Yosys netlist, which Verilator 5.046 simulates as zeros.
+     - The four queue entries are separate registers, written and read through a case on the pointer.
+     - sign-off mutants with ``loc_dl`` mutated
+     - pending the closure run

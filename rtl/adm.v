@@ -420,6 +420,7 @@ module adm #(
     wire [NUM_CARRIERS-1:0]     car_drain_enable;
     wire [9*NUM_CARRIERS-1:0]   car_drain_base;
     wire [10*NUM_CARRIERS-1:0]  car_drain_count;
+    wire [NUM_CARRIERS-1:0]     car_drain_pending;
     wire [NUM_CARRIERS-1:0]     car_fill_enable;
     wire [9*NUM_CARRIERS-1:0]   car_fill_base;
     wire [10*NUM_CARRIERS-1:0]  car_fill_size;
@@ -451,6 +452,7 @@ module adm #(
                 .drain_enable    (car_drain_enable[carrier]),
                 .drain_base      (car_drain_base[9*carrier +: 9]),
                 .drain_count     (car_drain_count[10*carrier +: 10]),
+                .drain_pending   (car_drain_pending[carrier]),
                 .drain_late      (drain_late[carrier]),
                 .ul_period_start (ul_period_start),
                 .fill_inc        (fill_inc),
@@ -711,6 +713,7 @@ module adm #(
         .car_drain_enable (car_drain_enable),
         .car_drain_base   (car_drain_base),
         .car_drain_count  (car_drain_count),
+        .car_drain_pending (car_drain_pending),
         .drop_rd_en       (drop_rd_en),
         .drop_rd_bank     (drop_rd_bank),
         .drop_rd_addr     (drop_rd_addr),
@@ -877,7 +880,7 @@ module adm #(
     wire        bist_wen;
     wire        bist_ren;
     wire [8:0]  bist_addr;
-    wire [31:0] bist_din;
+    wire        bist_din;
 
     mbist u_mbist (
         .clk             (clk_mbist),
@@ -1108,7 +1111,7 @@ module adm #(
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr[7:0]),
-        .bist_din  (bist_din[15:0])
+        .bist_din  (bist_din)
     );
 
     sram_256x16 u_tdl1 (
@@ -1126,7 +1129,7 @@ module adm #(
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr[7:0]),
-        .bist_din  (bist_din[15:0])
+        .bist_din  (bist_din)
     );
 
     sram_256x16 u_tul0 (
@@ -1144,7 +1147,7 @@ module adm #(
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr[7:0]),
-        .bist_din  (bist_din[15:0])
+        .bist_din  (bist_din)
     );
 
     sram_256x16 u_tul1 (
@@ -1162,6 +1165,6 @@ module adm #(
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr[7:0]),
-        .bist_din  (bist_din[15:0])
+        .bist_din  (bist_din)
     );
 endmodule

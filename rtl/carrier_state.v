@@ -20,6 +20,7 @@ module carrier_state #(
     output reg         drain_enable,
     output reg  [8:0]  drain_base,
     output reg  [9:0]  drain_count,
+    output reg         drain_pending,
     input  wire        drain_late,
 
     input  wire        ul_period_start,
@@ -91,6 +92,8 @@ module carrier_state #(
     end
 
     // drop bank of the slot engine and drain bank of loc_dl
+    // drain_pending is drain_enable with a nonzero drain_count, kept in a flop
+    // because loc_dl picks its first carrier from it in one cycle.
     wire [9:0] drop_next = drop_count + 10'd1;
     wire       drop_step = drop_inc & drop_mine;
 
@@ -103,10 +106,12 @@ module carrier_state #(
             drain_enable <= 1'b0;
             drain_base <= 9'd0;
             drain_count <= 10'd0;
+            drain_pending <= 1'b0;
         end else if (dl_period_start) begin
             drain_enable <= drop_enable;
             drain_base <= drop_base;
             drain_count <= drop_step ? drop_next : drop_count;
+            drain_pending <= drop_enable & (drop_step | (drop_count != 10'd0));
             drop_enable <= cfg_enable;
             drop_base <= cfg_base;
             drop_size <= cfg_size;

@@ -9,6 +9,7 @@ module loc_dl #(
     input  wire [NUM_CARRIERS-1:0]    car_drain_enable,
     input  wire [9*NUM_CARRIERS-1:0]  car_drain_base,
     input  wire [10*NUM_CARRIERS-1:0] car_drain_count,
+    input  wire [NUM_CARRIERS-1:0]    car_drain_pending,
 
     output wire        drop_rd_en,
     output reg         drop_rd_bank,
@@ -34,50 +35,31 @@ module loc_dl #(
     reg  [4:0]             cur_id;
     reg  [9:0]             cur_left;
 
-    wire [NUM_CARRIERS-1:0] new_todo;
-
-    genvar c;
-    generate
-        for (c = 0; c < NUM_CARRIERS; c = c + 1) begin : pending
-            assign new_todo[c] = car_drain_enable[c] & (car_drain_count[10*c +: 10] != 10'd0);
-        end
-    endgenerate
-
     // lowest carrier of the new drain and of the rest of the running one
-    reg        new_any;
+    // The carrier is selected one-hot and its count and base are picked by an
+    // AND-OR, because the count must reach cur_left in the cycle of the pick.
+    wire [NUM_CARRIERS-1:0] new_todo = car_drain_pending;
+    wire [NUM_CARRIERS-1:0] new_first = new_todo & (~new_todo + 1'b1);
+    wire [NUM_CARRIERS-1:0] next_first = todo & (~todo + 1'b1);
+    wire [NUM_CARRIERS-1:0] load_first = start_q ? new_first : next_first;
+    wire                    new_any = |new_todo;
+    wire                    next_any = |todo;
+
     reg  [4:0] new_id;
-    reg        next_any;
     reg  [4:0] next_id;
-
-    always @* begin
-        new_any = 1'b0;
-        new_id = 5'd0;
-        next_any = 1'b0;
-        next_id = 5'd0;
-        for (k = NUM_CARRIERS - 1; k >= 0; k = k - 1) begin
-            if (new_todo[k]) begin
-                new_any = 1'b1;
-                new_id = k[4:0];
-            end
-            if (todo[k]) begin
-                next_any = 1'b1;
-                next_id = k[4:0];
-            end
-        end
-    end
-
-    wire [4:0] load_id = start_q ? new_id : next_id;
     reg  [8:0] load_base;
     reg  [9:0] load_count;
 
     always @* begin
+        new_id = 5'd0;
+        next_id = 5'd0;
         load_base = 9'd0;
         load_count = 10'd0;
         for (k = 0; k < NUM_CARRIERS; k = k + 1) begin
-            if (load_id == k[4:0]) begin
-                load_base = car_drain_base[9*k +: 9];
-                load_count = car_drain_count[10*k +: 10];
-            end
+            new_id = new_id | (new_first[k] ? k[4:0] : 5'd0);
+            next_id = next_id | (next_first[k] ? k[4:0] : 5'd0);
+            load_base = load_base | (load_first[k] ? car_drain_base[9*k +: 9] : 9'd0);
+            load_count = load_count | (load_first[k] ? car_drain_count[10*k +: 10] : 10'd0);
         end
     end
 
@@ -163,7 +145,10 @@ module loc_dl #(
     wire [37:0] arrive = {fetch2_last, fetch2_id, drop_rd_data[29], drop_rd_data[29:15], drop_rd_data[14], drop_rd_data[14:0]};
 
     // output register with a four-entry queue behind it
-    reg [151:0] queue;
+    reg  [37:0] queue0;
+    reg  [37:0] queue1;
+    reg  [37:0] queue2;
+    reg  [37:0] queue3;
     reg   [1:0] queue_head;
     reg   [1:0] queue_tail;
 
@@ -172,11 +157,23 @@ module loc_dl #(
     wire        from_queue = out_free & ~queue_empty;
     wire        direct = out_free & queue_empty & fetch2_valid;
     wire        push = fetch2_valid & ~direct;
-    wire [37:0] queue_out = queue[38*queue_head +: 38];
+    reg  [37:0] queue_out;
+
+    always @* begin
+        case (queue_head)
+            2'd0: queue_out = queue0;
+            2'd1: queue_out = queue1;
+            2'd2: queue_out = queue2;
+            default: queue_out = queue3;
+        endcase
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue <= 152'd0;
+            queue0 <= 38'd0;
+            queue1 <= 38'd0;
+            queue2 <= 38'd0;
+            queue3 <= 38'd0;
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
             queue_count <= 3'd0;
@@ -186,7 +183,12 @@ module loc_dl #(
             loc_dl_tdata <= 32'd0;
         end else begin
             if (push) begin
-                queue[38*queue_tail +: 38] <= arrive;
+                case (queue_tail)
+                    2'd0: queue0 <= arrive;
+                    2'd1: queue1 <= arrive;
+                    2'd2: queue2 <= arrive;
+                    default: queue3 <= arrive;
+                endcase
                 queue_tail <= queue_tail + 2'd1;
             end
             if (from_queue)

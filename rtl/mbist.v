@@ -26,7 +26,7 @@ module mbist (
     output reg         bist_wen,
     output reg         bist_ren,
     output reg  [8:0]  bist_addr,
-    output reg  [31:0] bist_din,
+    output reg         bist_din,
     output reg         tst_mbist_done,
     output reg         tst_mbist_fail,
     output reg         tbl_clear
@@ -89,7 +89,7 @@ module mbist (
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
             bist_addr <= 9'd0;
-            bist_din <= 32'd0;
+            bist_din <= 1'b0;
             bist_expect <= 1'b0;
             tst_mbist_done <= 1'b0;
             tbl_clear <= 1'b0;
@@ -134,7 +134,7 @@ module mbist (
                     bist_wen <= ~op_read;
                     bist_ren <= op_read;
                     bist_addr <= sweep_down ? ~sweep : sweep;
-                    bist_din <= {32{write_value}};
+                    bist_din <= write_value;
                     bist_expect <= read_value;
                     second_op <= ~address_done;
                     if (address_done) begin
@@ -188,28 +188,29 @@ module mbist (
         end
     end
 
-    // compare two cycles after each read, on the captured outputs
-    reg [1:0]  check_valid;
-    reg [1:0]  check_short;
-    reg [1:0]  check_value;
+    // compare three cycles after each read, past the registers beside each
+    // macro and the captured outputs
+    reg [2:0]  check_valid;
+    reg [2:0]  check_short;
+    reg [2:0]  check_value;
     reg [13:0] mismatch;
 
-    wire        expect_bit = check_value[1];
-    wire        long_on = check_valid[1];
-    wire        short_on = check_valid[1] & check_short[1];
+    wire        expect_bit = check_value[2];
+    wire        long_on = check_valid[2];
+    wire        short_on = check_valid[2] & check_short[2];
     wire [31:0] expect_word = {32{expect_bit}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_valid <= 2'd0;
-            check_short <= 2'd0;
-            check_value <= 2'd0;
+            check_valid <= 3'd0;
+            check_short <= 3'd0;
+            check_value <= 3'd0;
             mismatch <= 14'd0;
             tst_mbist_fail <= 1'b0;
         end else begin
-            check_valid <= {check_valid[0], bist_men & bist_ren};
-            check_short <= {check_short[0], bist_men_short};
-            check_value <= {check_value[0], bist_expect};
+            check_valid <= {check_valid[1:0], bist_men & bist_ren};
+            check_short <= {check_short[1:0], bist_men_short};
+            check_value <= {check_value[1:0], bist_expect};
 
             mismatch[0] <= long_on & (dlr0_dout != expect_word);
             mismatch[1] <= long_on & (dlr1_dout != expect_word);

@@ -13,8 +13,38 @@ module sram_256x32 (
     input  wire        bist_wen,
     input  wire        bist_ren,
     input  wire [7:0]  bist_addr,
-    input  wire [31:0] bist_din
+    input  wire        bist_din
 );
+
+    // BIST inputs registered again beside the macro
+    // One controller serves all 14 macros across the die, so its outputs are
+    // registered here and only short wires reach the macro pins. The keep
+    // stops synthesis from merging the equal registers of the 14 wrappers.
+    reg        bist_en_q;
+    reg        bist_men_q;
+    reg        bist_wen_q;
+    reg        bist_ren_q;
+    reg  [7:0] bist_addr_q;
+    reg        bist_din_q;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_en_q <= 1'b0;
+            bist_men_q <= 1'b0;
+            bist_wen_q <= 1'b0;
+            bist_ren_q <= 1'b0;
+            bist_addr_q <= 8'd0;
+            bist_din_q <= 1'b0;
+        end else begin
+            bist_en_q <= bist_en;
+            bist_men_q <= bist_men;
+            bist_wen_q <= bist_wen;
+            bist_ren_q <= bist_ren;
+            bist_addr_q <= bist_addr;
+            bist_din_q <= bist_din;
+        end
+    end
 
     wire        macro_enable = men & ~mem_hold;
     wire [31:0] macro_dout;
@@ -30,12 +60,12 @@ module sram_256x32 (
         .A_DOUT      (macro_dout),
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
-        .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
-        .A_BIST_WEN  (bist_wen),
-        .A_BIST_REN  (bist_ren),
-        .A_BIST_ADDR (bist_addr),
-        .A_BIST_DIN  (bist_din),
+        .A_BIST_EN   (bist_en_q),
+        .A_BIST_MEN  (bist_men_q),
+        .A_BIST_WEN  (bist_wen_q),
+        .A_BIST_REN  (bist_ren_q),
+        .A_BIST_ADDR (bist_addr_q),
+        .A_BIST_DIN  ({32{bist_din_q}}),
         .A_BIST_BM   ({32{1'b1}})
     );
 
