@@ -46,14 +46,12 @@ set_output_delay {*}$outside -min 0.0 $local_outputs
 
 # The scan ports carry nothing in functional mode and have no budget here. Every
 # chain begins and ends on a core register, so they are bounded on clk_core and the
-# input and output delays keep their hold checks.
+# input and output delays keep their hold checks. Scan-in hold against the shift
+# clocks is timed and repaired in the shift and capture modes.
 set scan_in [get_ports tst_si*]
 set scan_out [get_ports tst_so*]
 set_input_delay {*}$outside -max 0.0 $scan_in
-# In the test modes the scan inputs count from the mean clock arrival of a whole group,
-# which runs up to 0.7 ns ahead of the core tree that every chain begins on. The
-# negative minimum makes the flow add that hold margin here.
-set_input_delay {*}$outside -min -1.0 $scan_in
+set_input_delay {*}$outside -min 0.0 $scan_in
 set_output_delay {*}$outside 0.0 $scan_out
 set_max_delay 8.0 -ignore_clock_latency -from $scan_in
 set_max_delay 8.0 -ignore_clock_latency -to $scan_out

@@ -19,16 +19,15 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_slow_1p0
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(srams),$(sram_dir)/lib/$(m)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
 
+# wire model of every stage, fitted to the sign-off extraction
+export LAYER_PARASITICS_FILE = $(project)/flow/rc.tcl
+
 # synthesis
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# floorplan
-# FLOORPLAN_CELL_AREA (um2) replaces the netlist's cell area when sizing the die
-export FLOORPLAN_UTILIZATION ?= 52
-export FLOORPLAN_ASPECT ?= 1.4
-export FLOORPLAN_CELL_AREA ?=
+# floorplan, the die fixed in floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(project)/flow/floorplan.tcl
 export MAKE_TRACKS = $(project)/flow/tracks.tcl
 export FASTROUTE_TCL = $(project)/flow/fastroute.tcl
