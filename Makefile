@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= c1
 NUM_CORES ?= 8
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -7,7 +7,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture \
+.PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
@@ -19,7 +19,13 @@ synth floorplan place cts grt route:
 eco:
 	EXTRACT_ODB=$(results)/5_3_fillcell.odb EXTRACT_SPEF=$(results)/5_3_fillcell.spef \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
+	for mode in shift capture; do \
+	  ECO_IN=$(results)/5_3_fillcell.odb ECO_SPEF=$(results)/5_3_fillcell.spef ECO_OUT=$(results)/5_route.odb \
+	    ECO_SDC=constraints/$$mode.sdc ECO_HOLD_OUT=$(results)/eco_hold_$$mode.txt \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl || exit 1; \
+	done
 	ECO_IN=$(results)/5_3_fillcell.odb ECO_SPEF=$(results)/5_3_fillcell.spef ECO_OUT=$(results)/5_route.odb \
+	  ECO_HOLD_LISTS="$(results)/eco_hold_shift.txt $(results)/eco_hold_capture.txt" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl
 
 final:
@@ -71,14 +77,24 @@ ci:
 # the whole sign-off from a clean checkout (hours): flow to GDS, both variants
 # and the project's own checks on the final database
 signoff:
-	@bash tests/signoff_steps.sh
+	@FLOW_VARIANT=$(FLOW_VARIANT) bash tests/signoff_steps.sh
 
-# layout picture of a database (runs/layout.png is made by this target)
+# layout pictures of a database, 800 pixels wide for the README and 3000 for runs/
 PICTURE_ODB ?= $(placed)
+PICTURE_DIR ?= build/picture
 picture:
-	mkdir -p build/picture
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=build/picture/shapes.txt openroad -no_init -exit flow/picture_dump.tcl
-	$(PYTHON_EXE) flow/picture.py build/picture/shapes.txt build/picture/layout.png 800
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=$(PICTURE_DIR)/shapes.txt openroad -no_init -exit -threads 1 flow/picture_dump.tcl
+	$(PYTHON_EXE) flow/picture.py layout $(PICTURE_DIR)/shapes.txt $(PICTURE_DIR)/layout_small.png 800
+	$(PYTHON_EXE) flow/picture.py layout $(PICTURE_DIR)/shapes.txt $(PICTURE_DIR)/layout_large.png 3000
+
+# global-route usage over capacity per gcell, as stored by global_route in the database
+congestion: PICTURE_ODB = $(results)/5_1_grt.odb
+congestion:
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=$(PICTURE_DIR)/congestion.txt PICTURE_GCELLS=1 \
+	  openroad -no_init -exit -threads 1 flow/picture_dump.tcl
+	$(PYTHON_EXE) flow/picture.py congestion $(PICTURE_DIR)/congestion.txt $(PICTURE_DIR) 1500
 
 # hand-off views; a view that the flow has not made yet stops the target
 handoff:

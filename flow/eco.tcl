@@ -24,12 +24,13 @@ foreach {corner cells suffix} {
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $platform/setRC.tcl
+source $project_dir/flow/rc.tcl
 
 set ::clock_tree_built 1
+set mode_sdc [expr { [info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/func.sdc" }]
 set here [pwd]
 cd $project_dir
-read_sdc constraints/func.sdc
+read_sdc $mode_sdc
 cd $here
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -43,7 +44,32 @@ proc pin_center { pin } {
 # misses
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 500 -endpoint_path_count 1] {
-  lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] 10.0]
+}
+
+# The test modes' hold misses are listed by sessions of their own, each with
+# the endpoint's setup slack in its mode, and repaired here with the others.
+if { [info exists ::env(ECO_HOLD_OUT)] } {
+  set out [open $::env(ECO_HOLD_OUT) w]
+  foreach end $hold_ends {
+    set pin [sta::find_pin [lindex $end 0]]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    puts $out [list [lindex $end 0] [lindex $end 1] $setup]
+  }
+  close $out
+  puts "eco: [llength $hold_ends] hold endpoints in $mode_sdc"
+  exit
+}
+if { [info exists ::env(ECO_HOLD_LISTS)] } {
+  foreach file $::env(ECO_HOLD_LISTS) {
+    set in [open $file]
+    foreach end [split [string trim [read $in]] "\n"] {
+      if { $end != "" } {
+        lappend hold_ends $end
+      }
+    }
+    close $in
+  }
 }
 set slew_pins {}
 set cap_pins {}
@@ -125,12 +151,17 @@ set added 0
 # hold
 # A delay cell at the pin, one for each 0.25 ns short at the fast corner,
 # where setup has a nanosecond to spare.
-foreach end $hold_ends {
-  lassign $end name slack
+set hold_done {}
+foreach end [lsort -real -index 1 $hold_ends] {
+  lassign $end name slack mode_setup
+  if { $name in $hold_done } {
+    continue
+  }
+  lappend hold_done $name
   set pin [sta::find_pin $name]
   set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-  if { $setup < 1.0 } {
-    puts "eco: hold at $name ($slack ns) left, setup slack $setup ns"
+  if { $setup < 1.0 || $mode_setup < 1.0 } {
+    puts "eco: hold at $name ($slack ns) left, setup slack $setup ns, $mode_setup ns in its mode"
     continue
   }
   set count [expr { int(ceil((0.05 - $slack) / 0.25)) }]

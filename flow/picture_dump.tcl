@@ -1,24 +1,75 @@
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set out [open $::env(PICTURE_TXT) w]
-proc r { out kind box } { puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
-r $out die [$block getDieArea]
-r $out core [$block getCoreArea]
-foreach b [$block getBlockages] { if {[$b isSoft]} { r $out soft [$b getBBox] } else { r $out keepout [$b getBBox] } }
-foreach i [$block getInsts] {
-  if {[[$i getMaster] isBlock]} { set b [$i getBBox]; r $out macro $b; puts $out "label [expr ([$b xMin]+[$b xMax])/2] [expr ([$b yMin]+[$b yMax])/2] [regsub {\.u_macro} [$i getName] {}]_[$i getOrient]" } elseif {[$i isPlaced]} { r $out cell [$i getBBox] }
+puts $out "source [file tail [file dirname $::env(PICTURE_ODB)]] [file tail $::env(PICTURE_ODB)]"
+
+proc box { out kind box } {
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-foreach bt [$block getBTerms] {
-  foreach p [$bt getBPins] { foreach b [$p getBoxes] {
-    set n [$bt getName]
-    if {[string match V* $n]} { set k tap_$n } else { set k pin_[lindex [split $n _] 0] }
-    set x [expr ([$b xMin]+[$b xMax])/2]; set y [expr ([$b yMin]+[$b yMax])/2]
-    if {[string match tap* $k]} { r $out $k $b } else { puts $out "$k [expr $x-4000] [expr $y-4000] [expr $x+4000] [expr $y+4000]" }
-  } }
+
+# outline, blockages and macros
+box $out die [$block getDieArea]
+box $out core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+  box $out [expr {[$blockage isSoft] ? "soft" : "keepout"}] [$blockage getBBox]
 }
-foreach n {VDD VSS} { foreach sw [[$block findNet $n] getSWires] { foreach b [$sw getWires] {
-  if {[$b isVia]} continue
-  set l [[$b getTechLayer] getName]
-  if {$l == "TopMetal1" || $l == "Metal5"} { r $out ${l}_$n $b }
-} } }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set bbox [$inst getBBox]
+    set name [regsub {\.u_macro$} [$inst getName] {}]
+    puts $out "macro [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $name [$inst getOrient]"
+  } elseif {[$inst isPlaced] && [$master getType] != "CORE_SPACER" && ![string match *decap* [$master getName]]} {
+    box $out cell [$inst getBBox]
+  }
+}
+
+# pins, grouped by the name before the first underscore
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] { box $out pin_[lindex [split [$bterm getName] _] 0] $shape }
+  }
+}
+
+# signal routing
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {![$shape isVia]} { box $out wire_[[$shape getTechLayer] getName] $shape }
+    }
+  }
+}
+
+# top power straps only
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] == "TopMetal1"} { box $out strap_$name $shape }
+    }
+  }
+}
+
+# global-route usage and capacity per gcell and layer
+set grid [$block getGCellGrid]
+if {[info exists ::env(PICTURE_GCELLS)] && $grid != "NULL"} {
+  set xs [concat [$grid getGridX] [[$block getDieArea] xMax]]
+  set ys [concat [$grid getGridY] [[$block getDieArea] yMax]]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set capacity [expr {int([$grid getCapacity $layer $i $j])}]
+        if {$capacity == 0} continue
+        puts $out "gcell [lindex $xs $i] [lindex $ys $j] [lindex $xs $i+1] [lindex $ys $j+1] [$layer getName] [expr {int([$grid getUsage $layer $i $j])}] $capacity"
+      }
+    }
+  }
+}
 close $out

@@ -14,12 +14,13 @@ set corners {
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 lassign [dict get $corners $corner] cells suffix
-read_liberty $platform/lib/$cells.lib
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$cells.lib
 foreach sram $srams {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$suffix.lib
+  read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$suffix.lib
 }
 read_db $::env(REPORT_ODB)
-source $platform/setRC.tcl
+source $project_dir/flow/rc.tcl
 
 # a routed database without its SPEF is extracted once
 if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) == "extract" } {

@@ -3,7 +3,9 @@
 # then the project's own checks on the final database; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=build/flow/results/ihp-sg13g2/adm/${FLOW_VARIANT:-base}
+variant_name=${FLOW_VARIANT:-c1}
+results=build/flow/results/ihp-sg13g2/adm/$variant_name
+jobs=${SIGNOFF_JOBS:-7}
 final=$results/6_final.odb
 passed=0
 failed=0
@@ -23,9 +25,22 @@ step() {
 step "flow to detailed routing" make --no-print-directory route
 step "repairs on the routed database" make --no-print-directory eco
 step "finishing and GDS" make --no-print-directory gds
+
+# both variants side by side, each on its own cores
+run_variant() {
+  signoff run signoff/adm.toml -D variant=$1 -D flow_variant=$variant_name -j "$jobs" --record \
+    > build/signoff-$1.log 2>&1
+  cat build/signoff-$1.log
+  grep -q '^SIGNOFF PASS' build/signoff-$1.log
+}
+run_variant func &
+func_job=$!
+sleep 60
+run_variant shift &
+shift_job=$!
+step "sign-off, variant func" wait $func_job
+step "sign-off, variant shift" wait $shift_job
 for variant in func shift; do
-  step "sign-off, variant $variant" bash -c "signoff run signoff/adm.toml -D variant=$variant -D flow_variant=${FLOW_VARIANT:-base} \
-    | tee build/signoff-$variant.log; grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff-$variant.log"
   step "IR maps, variant $variant" bash tests/ir_map/run.sh build/signoff/adm-$variant build/ir_map/$variant
 done
 step "IR maps, bad input" bash tests/ir_map/bad_input.sh
