@@ -86,13 +86,13 @@
   "plusargs": [
    "+test=workload",
    "+test=shift_random",
-   "+test=throughput",
+   "+test=throughput +seed=2 +verilator+seed+2",
    "+test=mbist",
    "+test=config",
    "+test=table_load",
    "+test=resets",
    "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=relock",
+   "+test=relock +seed=9 +verilator+seed+9",
    "+test=carriers",
    "+test=stale"
   ],

@@ -174,6 +174,41 @@ Second review
      - configuration run after a core reset; ``test=mbist``
      - ``test=config`` and ``test=mbist`` passed
 
+Bench runs over seeds
+---------------------
+
+Every bench run and the forwarding-latency test were run at seeds 1 to 32.
+The failures found and their causes are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - result
+   * - B1
+     - serious
+     - ``DN_RX_OFFSET`` written in sync to a later cycle leaves the downstream reads a whole frame behind the arrivals until the next downstream relock. ``DN_RX_ARRIVAL`` then reads 8 in place of 1, the uplink source moves by a frame at that relock, and at 16-cycle frames a source one frame behind the newest complete frame is read before it is written, so ``test=throughput`` failed at 9 of 32 seeds.
+     - When ``dn_deframer`` finds 16 words or more at ``cd = 0``, it reads both frames out unused and counts a missed frame. The next core frame reads the frame that arrives in it.
+     - ``test=throughput`` at seeds 1 to 32, and at seed 2 in the sign-off bench
+     - passed at every seed (run seeds1)
+   * - B2
+     - minor
+     - After ``rst_up_n`` alone the model kept the downstream port in sync. The downstream deframer reads only on core frames in sync, so it hunts again and relocks once core frames run. ``test=relock`` failed at seeds 9, 15 and 18, where that relock ends less than a hyperframe before the first upstream TX frame.
+     - The bench reports the downstream loss at the assertion and lets the downstream port relock up to the upstream K28.5 that brings core frames back, as it does for the upstream K28.5 loss.
+     - ``test=relock``, ``test=resets`` and ``test=reset_sweep`` at seeds 1 to 32, and ``test=relock`` at seed 9 in the sign-off bench
+     - passed at every seed (run seeds1). A deframer that keeps sync without core frames fails seeds 1 and 9.
+   * - B3
+     - minor
+     - The downstream frame X 0 that starts before the upstream port loses sync still leaves with its K28.5 after the bench has reset its downstream monitor for the upstream K28.5 loss. The monitor locked to it and failed ``test=relock`` at seeds 2 and 3.
+     - The bench resets the downstream monitor again once both TX FIFOs have run empty.
+     - ``test=relock`` at seeds 1 to 32; latency test with relock seeds 1 to 6
+     - passed (run seeds1)
+
 Changes after the RTL freeze
 ----------------------------
 
@@ -204,3 +239,8 @@ its reason.
      - The four queue entries are separate registers, written and read through a case on the pointer.
      - sign-off mutants with ``loc_dl`` mutated
      - pending the closure run
+   * - F4
+     - ``test=throughput`` failed at 9 of 32 seeds, because the downstream reads stay a frame behind the arrivals after ``DN_RX_OFFSET`` is programmed in sync (run seeds1).
+     - ``dn_deframer`` reads out both frames unused when it finds 16 words or more at ``cd = 0``, and counts a missed frame.
+     - the bench at seeds 1 to 32; the latency test
+     - 352 of 352 bench runs and 133 latency checks passed (run seeds1)

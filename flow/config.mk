@@ -55,6 +55,9 @@ export POST_CTS_TCL = $(project)/flow/cts_post.tcl
 # repair after the tree, in every mode (cts_post.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
+# setup is repaired to 0.1 ns, about 1% of the core period, the margin that
+# the func mode keeps at sign-off
+export SETUP_SLACK_MARGIN = 0.1
 # antenna diodes come after the route's repair_design
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -33,6 +33,7 @@ module dn_deframer (
     reg  [4:0]  cf_count_q;
     reg  [2:0]  pending_q;
     reg         arrived_q;
+    reg         skip_q;
 
     wire [4:0]  cf_now;
     wire        cd0;
@@ -40,6 +41,8 @@ module dn_deframer (
     wire        aligned;
     wire        free_read;
     wire        frame_go;
+    wire        skip_go;
+    wire        skip_more;
     wire        frame_more;
     wire        frame_rd;
     wire        k28_5;
@@ -66,10 +69,27 @@ module dn_deframer (
     assign fifo_has = rd_count != 6'd0;
     assign aligned = dn_sync & (next_pos_q == 3'd0) & ~frame_read_q;
     assign free_read = fifo_has & ~frame_read_q & (~dn_sync | (next_pos_q != 3'd0)) & ~port_reset;
-    assign frame_go = cd0 & aligned & (rd_count >= 6'd8) & ~port_reset;
+    assign frame_go = cd0 & aligned & (rd_count >= 6'd8) & (rd_count < 6'd16) & ~port_reset;
     assign frame_more = frame_read_q & ~cd_q[0];
     assign frame_rd = frame_go | frame_more;
-    assign rd_en = free_read | frame_rd;
+    assign rd_en = free_read | frame_rd | skip_go | skip_more;
+
+    // Two whole frames at cd = 0 mean that the reads lag the arrivals by a frame,
+    // as a later DN_RX_OFFSET written in sync leaves them. Both frames are read out
+    // unused, so that the next core frame reads the frame that arrives in it.
+    assign skip_go = cd0 & aligned & (rd_count >= 6'd16) & ~port_reset;
+    assign skip_more = skip_q & aligned & fifo_has & ~cd0 & ~port_reset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            skip_q <= 1'b0;
+        else if (port_reset || lose)
+            skip_q <= 1'b0;
+        else if (skip_go)
+            skip_q <= 1'b1;
+        else if (skip_more || frame_go)
+            skip_q <= 1'b0;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,7 +160,7 @@ module dn_deframer (
 
     // missed frames and arrival of the eighth word
     assign avail_next = rd_count - {3'd0, pending_q};
-    assign arrival = dn_sync & frm_active & ~arrived_q & ~frame_go & ((next_pos_q == 3'd0) | frame_read_q) & (avail_next >= 6'd8);
+    assign arrival = dn_sync & frm_active & ~arrived_q & ~frame_go & ~skip_go & ~skip_q & ((next_pos_q == 3'd0) | frame_read_q) & (avail_next >= 6'd8);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -149,7 +169,7 @@ module dn_deframer (
             dn_rx_arrival <= 5'd0;
             dn_missed <= 1'b0;
         end else begin
-            dn_missed <= cd0 & aligned & (rd_count < 6'd8) & ~port_reset;
+            dn_missed <= cd0 & aligned & ((rd_count < 6'd8) | (rd_count >= 6'd16)) & ~port_reset;
             if (frame_go)
                 pending_q <= 3'd7;
             else if (frame_more)

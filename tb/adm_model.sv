@@ -369,6 +369,9 @@ package adm_model_pkg;
     int dn_v0;
     int up_b0;
     int dn_b0;
+    // the upstream BFN moves by up_bfn_step from frame up_bfn_step_u on
+    int up_bfn_step_u;
+    int up_bfn_step;
     real up_tstart;
     real dn_tstart;
     bit up_started;
@@ -548,6 +551,8 @@ package adm_model_pkg;
       adm_table tz;
       seed = s;
       errors = 0;
+      up_bfn_step_u = NEVER;
+      up_bfn_step = 0;
       max_prints = 40;
       if ($value$plusargs("max_prints=%d", max_prints)) ;
       verbose = 0;
@@ -664,7 +669,25 @@ package adm_model_pkg;
     endfunction
 
     function int up_bfn(int u);
-      return md(up_b0 + fdiv(fdiv(u, 256), 150), 4096);
+      return md(up_b0 + fdiv(fdiv(u, 256), 150) + (u >= up_bfn_step_u ? up_bfn_step : 0), 4096);
+    endfunction
+
+    // BFN that the receiver holds at the start of upstream frame u: the low and
+    // high parts come from the last Z.128.0 and Z.192.0 received before that
+    // frame, and the whole count steps when HFN 149 ends
+    function int up_bfn_held(int u);
+      int h;
+      bit [11:0] b;
+      bit [11:0] g;
+      h = fdiv(u, 256);
+      b = up_bfn((h - 2) * 256);
+      for (int k = h - 1; k <= h; k++) begin
+        if (hfn_of((k - 1) * 256) == 149) b = b + 12'd1;
+        g = up_bfn(k * 256);
+        if (k * 256 + 128 < u) b[7:0] = g[7:0];
+        if (k * 256 + 192 < u) b[11:8] = g[11:8];
+      end
+      return b;
     endfunction
 
     function int dn_bfn(int v);
@@ -1838,7 +1861,7 @@ package adm_model_pkg;
       x = x_of(u);
       ns = x % 64;
       hb = hfn_of(u);
-      bf = up_bfn(u);
+      bf = up_bfn_held(u);
       cl = 0;
       vend = 0;
       v = 0;
@@ -1877,7 +1900,7 @@ package adm_model_pkg;
       x = x_of(t);
       ns = x % 64;
       hb = hfn_of(t);
-      bf = up_bfn(t);
+      bf = up_bfn_held(cfr) - (fdiv(fdiv(cfr, 256), 150) - fdiv(fdiv(t, 256), 150));
       cl = 0;
       vend = 0;
       v = 0;

@@ -410,7 +410,7 @@ class adm_env;
     end
     if (rc) m.core_reset(ta);
     else if (ru) m.engine_stop(ta, 0);
-    if (rd && !rc) m.dn_loss(ta);
+    if ((rd || ru) && !rc) m.dn_loss(ta);
     if (rc) vif.rq_core_n = 0;
     if (ru) vif.rq_up_n = 0;
     if (rd) vif.rq_dn_n = 0;
@@ -432,6 +432,9 @@ class adm_env;
       vif.tready_low_until = tr + 330.0 * vif.per_core;
     end
     if (rc || rd) m.dn_restart(tr, tr);
+    // core frames stop with the upstream port, so the downstream port hunts from the
+    // assertion on but can verify only once the upstream port is in verify again
+    else if (ru) m.dn_restart(ta, m.up_time(m.up_next_k(tr + 1500.0)));
     if (rd && !rc && !ru) begin
       m.dl_mon_reset();
       m.quiet_dl = 0;
@@ -1438,6 +1441,11 @@ class adm_env;
     vif.t_limit = 1.2e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(4);
+
+    // the baseband moves its BFN two hyperframes on
+    m.up_bfn_step_u = (fdiv(m.up_u, 256) + 2) * 256;
+    m.up_bfn_step = 'h5A5;
+
     dl = new;
     // slot 2 of frame 5 to slot 4 of frame 9, slot 6 of frame 1 to slot 1 of frame 13
     dl.e[2 * 16 + 5] = dl_entry(1, 0, 9, 4, 0);
@@ -1469,6 +1477,8 @@ class adm_env;
     reg_expect(R_TDEST_DROPS, 16'hFFFF, "TDEST_DROPS after 66000 drops");
     reg_write1(R_TDEST_DROPS, 16'h1234);
     reg_expect(R_TDEST_DROPS, 16'h0000, "TDEST_DROPS after a write");
+
+    if (m.up_u < m.up_bfn_step_u + 2 * 256) m.fail("the run ends before the BFN step has reached both TX ports");
   endtask
 
 endclass

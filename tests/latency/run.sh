@@ -41,10 +41,8 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# The bench's relock and reset runs at several seeds, and one run with full
-# tables. Relock seeds 2 and 3 are left out because the bench itself fails
-# there after the missing upstream K28.5 words and stops before the relock.
-runs=${LATENCY_RUNS:-"relock:1 relock:4 relock:5 relock:6 resets:1 resets:2 resets:3 resets:4 workload:1"}
+# relock and reset runs at several seeds, and one run with full tables
+runs=${LATENCY_RUNS:-"relock:1 relock:2 relock:3 relock:4 relock:5 relock:6 resets:1 resets:2 resets:3 resets:4 workload:1"}
 printf '%s\n' $runs | tr ':' ' ' | xargs -P "$jobs" -L 1 bash -c \
   'timeout 600 "$0"/obj/latency +test=$1 +seed=$2 +verilator+seed+$2 > "$0/run-$1-$2.log" 2>&1 || true' "$out"
 
