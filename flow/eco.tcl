@@ -1,8 +1,9 @@
 # last repairs on the routed database, then an incremental route of what changed
 # usage: ECO_IN=<odb> ECO_SPEF=<spef of ECO_IN> ECO_OUT=<odb> openroad -exit -threads N flow/eco.tcl
-# The database is timed as sign-off times it: parasitics from flow/extract.tcl,
-# the committed func constraints, every corner. Only pins that miss get a
-# cell, so the rest of the routing stays as it was.
+# The database is timed as sign-off times it: parasitics of each corner from
+# flow/extract.tcl, the func constraints (ECO_SDC for a test mode's list of
+# hold misses), every corner. Only pins that miss get a cell, so the rest of
+# the routing stays as it was.
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -33,7 +34,7 @@ cd $project_dir
 read_sdc $mode_sdc
 cd $here
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner "[file rootname $::env(ECO_SPEF)]_$corner.spef"
 }
 
 proc pin_center { pin } {
