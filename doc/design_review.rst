@@ -50,7 +50,7 @@ First review
      - A slot's latency flips by a cycle with the drifting sampling phase and changes after a relock; slot 15 and the next-slot word push the path to 12 or 13 cycles.
      - RX FIFOs are read on a fixed pattern after a fill threshold, table reads are issued ahead, and the budget counts slot 15 and the next-slot word.
      - latency test on every slot position across resets and relocks
-     - latency test passed, at most 10 cycles and one value a path over 41 epochs (runs/latency_first.rst); ``test=relock`` fails at seed 9 after the ``rst_up_n`` relock (listed)
+     - latency test passed, at most 10 cycles and one value a path over 41 epochs (runs/latency_first.rst); ``test=relock`` passes at seeds 1 to 32 after the bench fix B2 (runs/seeds_first.rst)
    * - R5
      - serious
      - TX FIFOs that start at a fill level move the pin delay by a whole word between relocks.

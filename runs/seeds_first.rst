@@ -34,14 +34,15 @@ and the bench of the working tree.
      - none
      - 32 each
 
-The latency test ran with ``LATENCY_JOBS=4`` and ``test=relock`` and
-``test=resets`` at seeds 1 to 32 and ``test=workload`` at seeds 1 to 4. All
-68 runs passed in both states, and so did every latency check::
+``tests/latency/run.sh`` ran ``test=relock`` and ``test=resets`` at seeds 1
+to 32 and ``test=workload`` at seeds 1 to 4, four at a time. All 68 runs
+passed in both states, and so did every latency check::
 
    latency: 133 passed, 0 failed
 
 Its build places the relocks at other phases, so it did not reproduce the
-relock failures of the first matrix.
+relock failures of the first matrix. Its default list now holds relock seeds
+1 to 6, and passes with 76 checks.
 
 Downstream reads a frame behind
 -------------------------------
@@ -120,15 +121,22 @@ Sign-off bench
 --------------
 
 The sign-off bench now runs ``test=throughput`` at seed 2 and ``test=relock``
-at seed 9 in place of seed 1, still eleven runs::
+at seed 9 in place of seed 1, still eleven runs. ``signoff run
+signoff/adm.toml --only lock,design,bench`` on the second state, then
+``--only coverage`` and ``--only mutants``::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        17 of 17 items passed, 21 s
    PASS  coverage     11 of 11 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 344 s
+
+The mutants caught 26 of 30 over all modules and 16 of 20 in control logic.
 
 Not checked
 -----------
 
-The gate-level runs were not made. The seed matrix covers seeds 1 to 32 of
-each run and no other clock phases than the seeds give.
+The gate-level runs were not made. The netlists of the last flow runs predate
+the fix, so they need a new synthesis before those runs mean anything for it.
+The seed matrix covers seeds 1 to 32 of each run and no other clock phases
+than the seeds give.
