@@ -7,7 +7,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion \
+.PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion check_handoff \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
@@ -96,13 +96,51 @@ congestion:
 	  openroad -no_init -exit -threads 1 flow/picture_dump.tcl
 	$(PYTHON_EXE) flow/picture.py congestion $(PICTURE_DIR)/congestion.txt $(PICTURE_DIR) 1500
 
-# hand-off views; a view that the flow has not made yet stops the target
+# hand-off views of the final database into build/handoff. Parasitics and IR
+# results come from the sign-off runs of both variants on that database.
+HANDOFF_SIGNOFF ?= build/signoff/adm-func
+HANDOFF_SIGNOFF_SHIFT ?= build/signoff/adm-shift
+handoff_dir = build/handoff
+handoff_sessions = func_slow shift_slow func_fast shift_fast func_typ shift_typ capture_slow capture_fast capture_typ
 handoff:
-	mkdir -p build/handoff
-	$(orfs) generate_abstract
-	for view in 6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.json scan_chains.def; do \
+	rm -rf $(handoff_dir)
+	mkdir -p $(handoff_dir)/work $(handoff_dir)/lib $(handoff_dir)/sdc $(handoff_dir)/spef $(handoff_dir)/scan
+	for view in 6_final.odb 6_final.gds 6_final.v scan_chains.json scan_chains.def; do \
 	  test -f $(results)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
-	  cp $(results)/$$view build/handoff/; \
 	done
-	cp build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm.lef build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)/adm*.lib build/handoff/
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl build/handoff/
+	$(PYTHON_EXE) flow/handoff_inputs.py $(results)/6_final.odb $(HANDOFF_SIGNOFF) $(HANDOFF_SIGNOFF_SHIFT)
+	cp $(results)/6_final.gds $(handoff_dir)/adm.gds
+	cp $(results)/6_final.v $(handoff_dir)/adm.v
+	cp $(results)/scan_chains.json $(results)/scan_chains.def $(handoff_dir)/scan/
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(handoff_dir)/spef/adm_$$corner.spef || exit 1; \
+	done
+	HANDOFF_ODB=$(results)/6_final.odb HANDOFF_DIR=$(handoff_dir) HANDOFF_CHAINS=$(results)/scan_chains.def \
+	  openroad -no_init -exit flow/handoff_abstract.tcl > $(handoff_dir)/work/abstract.log
+	$(PYTHON_EXE) flow/handoff_lef.py $(handoff_dir)/work/adm_bloated.lef $(handoff_dir)/work/outline.tsv $(handoff_dir)/adm.lef
+	# timing views, one mode and corner a session, two sessions at a time
+	echo $(handoff_sessions) | tr ' ' '\n' | xargs -P 2 -I @ sh -c 'session=@; \
+	  HANDOFF_ODB=$(results)/6_final.odb HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF)/parasitics HANDOFF_DIR=$(handoff_dir) \
+	  HANDOFF_MODE=$${session%_*} HANDOFF_CORNER=$${session#*_} \
+	  openroad -no_init -exit -threads 1 flow/handoff_timing.tcl > $(handoff_dir)/work/$$session.log 2>&1 \
+	  || { echo "handoff: session $$session failed, see $(handoff_dir)/work/$$session.log"; exit 1; }'
+	for session in $(handoff_sessions); do \
+	  $(PYTHON_EXE) flow/handoff_sdc.py $(handoff_dir)/work/$$session/full.sdc $(handoff_dir)/work/$$session/arrivals.tsv \
+	    constraints/common.tcl $(handoff_dir)/sdc/adm_$$session.sdc || exit 1; \
+	done
+	cat $(handoff_dir)/work/shift_*/tst_se.tsv > $(handoff_dir)/scan/tst_se_delay.tsv
+	for corner in slow typ fast; do \
+	  $(PYTHON_EXE) flow/handoff_lib.py $(handoff_dir)/work/func_$$corner/model.lib $(handoff_dir)/lib/adm_func_$$corner.lib \
+	    || exit 1; \
+	  $(PYTHON_EXE) flow/handoff_lib.py $(handoff_dir)/work/shift_$$corner/model.lib $(handoff_dir)/lib/adm_shift_$$corner.lib \
+	    $(handoff_dir)/work/shift_$$corner/scan_arcs.tsv || exit 1; \
+	done
+	$(PYTHON_EXE) flow/handoff_ir.py $(handoff_dir)/adm.lef $(handoff_dir)/ir func=$(HANDOFF_SIGNOFF) shift=$(HANDOFF_SIGNOFF_SHIFT)
+	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF)/ir $(handoff_dir)/ir/func 1.2 24.0 600
+	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF_SHIFT)/ir $(handoff_dir)/ir/shift 1.2 24.0 600
+	@ls -R $(handoff_dir) | grep -v '^$$'
+
+# the views read back against the final database, and once on bad views
+check_handoff:
+	bash tests/handoff/run.sh $(handoff_dir) $(results)/6_final.odb
+	bash tests/handoff/bad_input.sh $(handoff_dir) $(results)/6_final.odb

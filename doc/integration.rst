@@ -1,52 +1,533 @@
 Integration notes
 =================
 
-``adm`` is delivered as one flat hard block in IHP SG13G2. This note gives
-what the chip needs around it. Port functions and registers are in the
-interface manual, and timing rules in the specification.
+``adm`` is delivered as one flat hard block in IHP SG13G2 with its own power
+grid, clock trees and scan chains. The chip places it as a macro, supplies it
+at ten TopMetal1 taps and drives its clocks, resets and test ports. Port
+functions and registers are described in the interface manual, and frame
+formats and timing rules in the specification.
+
+Every figure here comes from run ``rel`` (the committed flow with its ECO
+stage) and from the sign-off of that run in both variants. The views are made
+again from the final run by ``make handoff``, and the figures must then be
+taken from it.
 
 Outline and keep-out
 --------------------
 
-The die is a rectangle of aspect ratio 1.4, sized from the synthesized cell
-area (2,392 by 1,709 um in the latest placed run). The northeast quarter of
-the width and third of the height is kept free for the chip's
-jitter-cleaning PLL: the block has no cells, routing or straps there, on
-Metal1 to TopMetal1. Chip routing may use that area.
+The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
+``rel`` database. The origin is the southwest corner and the block is placed
+unrotated.
+
+The keep-out at the northeast corner is a quarter of the width by a third of
+the height, snapped to the site and row grid: it runs from (1,798.08,
+1,141.56) to the northeast corner, 599.52 by 570.78 um. The block has no
+cells, routing or supply shapes there on any layer, and the abstract has no
+obstruction there. It is reserved for the chip's jitter-cleaning PLL, and chip
+routing may use it on every layer.
+
+Elsewhere the abstract obstructs Metal1 to TopMetal1 over the whole block,
+except for a clearance of the layer's minimum spacing around each pin.
+TopMetal2 is free over the whole block.
 
 Pins
 ----
 
-Signal pins are on Metal2 (north and south edges) and Metal3 (east and west
-edges): upstream port west, downstream port east below the keep-out, local
-streams south in the gap of the southern macro row, clocks, resets and test
-north, west of the keep-out.
+Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
+pins are spread over the middle of their stretch of edge.
+
+.. list-table:: Signal pins of run rel
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - centres from (um)
+     - centres to (um)
+     - pitch (um)
+   * - north
+     - Metal2
+     - ``clk_*``, ``rst_*``, ``tst_*``
+     - 47
+     - x 795.36
+     - x 972.00
+     - 3.84
+   * - west
+     - Metal3
+     - ``up_*``
+     - 72
+     - y 929.88
+     - y 1,168.44
+     - 3.36
+   * - east
+     - Metal3
+     - ``dn_*``
+     - 72
+     - y 724.92
+     - y 963.48
+     - 3.36
+   * - south
+     - Metal2
+     - ``loc_*``
+     - 80
+     - x 1,047.36
+     - x 1,350.72
+     - 3.84
+
+The north pins lie west of the keep-out, the east pins below it, and the south
+pins in the gap of the southern SRAM row.
 
 Power
 -----
 
-Each supply (``VDD``, ``VSS``) enters at five TopMetal1 tap pins, three on the
-north edge west of the keep-out and two on the south edge. The chip's
-TopMetal2 must land a via array on each tap. The block has no other supply
-pins and no ring. The block's share of the static IR budget is the
-specification's 1.6% at the full-load workload's power (2% at 1.25 times it);
-the chip's own grid drop adds to it.
+Each supply enters at five TopMetal1 taps of 36 by 6 um on the die edge,
+three on the north edge west of the keep-out and two on the south edge. Each
+``VSS`` tap lies 50 um east of a ``VDD`` tap. The chip's TopMetal2 must land a
+via array on every tap. The block has no other supply pin and no ring.
 
-Clocks and test
----------------
+The currents are those of the static IR analysis of the sign-off of run
+``rel``: the func variant runs ``test=workload`` (110 mW) and the shift variant
+``test=shift_random`` (51.8 mW), at the typical corner and 1.2 V.
 
-``clk_up`` and ``clk_dn`` come from the PHYs, ``clk_dn`` from the
-jitter-cleaning PLL locked to the upstream recovered clock. All three
-functional clocks are asynchronous to each other in the block's constraints.
-In the test modes ``tst_mode`` is 1 and every register is clocked by one of the
-four shift clocks made from ``clk_tst``; ``tst_phase`` gives the tester the
-divider state. Between shift and capture the tester stops ``clk_tst`` while
-``tst_se`` changes, as the specification says.
+.. list-table:: Supply taps and their currents, run rel
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - tap x (um)
+     - func (mA)
+     - shift (mA)
+   * - ``VDD``
+     - south
+     - 526.6 to 562.6
+     - 23.3
+     - 9.8
+   * - ``VDD``
+     - south
+     - 1,726.6 to 1,762.6
+     - 24.2
+     - 11.3
+   * - ``VDD``
+     - north
+     - 226.6 to 262.6
+     - 14.7
+     - 7.0
+   * - ``VDD``
+     - north
+     - 826.6 to 862.6
+     - 15.3
+     - 7.5
+   * - ``VDD``
+     - north
+     - 1,426.6 to 1,462.6
+     - 14.5
+     - 7.6
+   * - ``VSS``
+     - south
+     - 576.6 to 612.6
+     - 22.6
+     - 9.6
+   * - ``VSS``
+     - south
+     - 1,776.6 to 1,812.6
+     - 23.1
+     - 10.7
+   * - ``VSS``
+     - north
+     - 276.6 to 312.6
+     - 16.2
+     - 7.7
+   * - ``VSS``
+     - north
+     - 876.6 to 912.6
+     - 15.8
+     - 7.7
+   * - ``VSS``
+     - north
+     - 1,476.6 to 1,512.6
+     - 14.4
+     - 7.4
+
+The chip's static IR budget is 2% of the supply (24 mV). With every tap held
+at its nominal voltage, the block's own worst drop is the share of that budget
+that it takes, and the chip's grid and package must stay within the rest.
+
+.. list-table:: Worst static drop inside the block, run rel
+   :header-rows: 1
+
+   * - workload
+     - rail
+     - drop (mV)
+     - of 1.2 V
+     - share of the 2% budget
+   * - func
+     - ``VDD``
+     - 9.97
+     - 0.83%
+     - 42%
+   * - func
+     - ``VSS``
+     - 11.68
+     - 0.97%
+     - 49%
+   * - shift
+     - ``VDD``
+     - 4.72
+     - 0.39%
+     - 20%
+   * - shift
+     - ``VSS``
+     - 5.39
+     - 0.45%
+     - 22%
+
+The specification limits the block's drop to 1.6% at the workload's power,
+so that it stays within the 2% at 1.25 times that power. The worst drop of run
+``rel`` (0.97% on ``VSS``) becomes 1.21% at 1.25 times the power, 61% of the
+budget, which leaves 0.79% (9.5 mV) for the chip's grid and package.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+     - modes
+   * - ``clk_core``
+     - 8.695
+     - 0.261
+     - 0.05
+     - func
+   * - ``clk_up``
+     - 16.276
+     - 0.489
+     - 0.05
+     - func
+   * - ``clk_dn``
+     - 32.552
+     - 0.977
+     - 0.05
+     - func
+   * - ``clk_tst``
+     - 10.0
+     - 0.3
+     - 0.05
+     - func, shift, capture
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 40.0
+     - 1.2
+     - 0.05
+     - shift, capture
+
+The functional clocks are asynchronous to each other and to ``clk_tst``. The
+shift clocks are made inside the block by a divider on ``clk_tst`` and rise at
+0, 10, 20 and 30 ns of the 40 ns divider cycle. Every input is assumed to be
+driven by ``sg13g2_buf_2`` and every output to drive 20 fF. Inside the block
+the sign-off derates cells and nets by 5% (0.95 early, 1.05 late).
+
+The port budgets count from the mean arrival of the port's clock at the
+block's registers, so that the clock tree of the block is part of the block's
+share. The chip sees them as delays against the clock at the block's clock
+port, with the block's mean clock arrival added.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - latest input or output delay (ns)
+     - earliest (ns)
+   * - ``up_rx_*``, ``up_tx_*``
+     - func
+     - ``clk_up``
+     - 7.3
+     - 0.0
+   * - ``dn_rx_*``, ``dn_tx_*``
+     - func
+     - ``clk_dn``
+     - 13.0
+     - 0.0
+   * - ``loc_*``
+     - func
+     - ``clk_core``
+     - 4.35
+     - 0.0
+   * - ``tst_si[4g+i]``, ``tst_so[4g+i]``
+     - shift, capture
+     - ``shift_clk{g}``
+     - 16.0
+     - 0.0
+
+The resets, ``tst_mbist_start`` and, in the test modes, the functional ports
+have no budget of their own. They are bounded by a maximum delay of 8.0 ns
+from the port to the first register or from the last register to the port,
+clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
+``tst_mode`` and ``tst_se`` are static in every mode.
+
+.. list-table:: Clock arrival at the reference register of each budget, run rel (ns)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 1.91 to 2.12
+     - 1.24 to 1.38
+     - 0.87 to 0.96
+   * - ``clk_up``
+     - 1.01 to 1.12
+     - 0.65 to 0.72
+     - 0.45 to 0.50
+   * - ``clk_dn``
+     - 1.14 to 1.26
+     - 0.74 to 0.83
+     - 0.52 to 0.58
+
+The constraints take as reference the register whose arrival lies nearest
+the mean of the clock's registers, and each figure gives its early and late
+arrival. The port constraints of the hand-off add them to the budgets, so the
+chip's clock tree must allow for them. In the test modes the shift clocks
+arrive 2.2 to 3.6 ns after their ``clk_tst`` edge at the slow corner, the
+divider included.
+
+Timing views
+------------
+
+The Liberty views are written from the routed database with the sign-off's
+parasitics, one mode and one corner a session, from the constraints less the
+driving cell and the port load. Every arc counts from the clock at the
+block's port and contains the block's own clock tree. The chip must therefore
+be timed with propagated clocks. With ideal clocks OpenSTA subtracts the
+views' clock tree path (``min_clock_tree_path``, ``max_clock_tree_path``) once
+more, and ``up_rx_data[0]`` then read 0.96 ns too little setup slack at the
+slow corner.
+
+A view holds one delay table for each arc, so the earliest and the latest
+clock to output are the same in it. In the block the earliest runs up to 13 ps
+ahead of the latest at the slow corner (5 ps at the fast corner), and hold at
+the outputs reads that much better from the views.
+
+The views are nominal and carry no on-chip derate. The sign-off's 5% derate
+cost ``up_rx_data[0]`` 0.13 ns of setup slack at the slow corner of run
+``rel``, so the chip must time the ports with its own derate or a margin.
+
+The func views cover every port in functional mode. The shift views hold the
+scan ports' arcs for the shift mode. Their setup and hold count from the
+``clk_tst`` rising edge that makes the shift edge of the port's group, and
+their clock to output from that edge. A shift takes four ``clk_tst`` cycles,
+so the chip times the scan ports with a multicycle path of 4 for setup and 3
+for hold, counted from the edge of the port's group (0, 10, 20 or 30 ns in the
+divider cycle). The port constraints give the same timing with the shift
+clocks as virtual clocks.
+
+Resets
+------
+
+``rst_core_n``, ``rst_up_n``, ``rst_dn_n`` and ``rst_tst_n`` are asynchronous
+and active low. They can be asserted and released in any order, and each
+domain can be reset alone. Each reset must be held for its minimum length with
+every clock running at its nominal frequency, because the FIFO halves are
+cleared through synchronizers in each other's clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 300 ns
+     - core logic, tables after release, both FIFOs' core halves and then their port halves
+   * - ``rst_up_n``
+     - 300 ns
+     - upstream FIFO port halves and then their core halves; the core relocks after release
+   * - ``rst_dn_n``
+     - 300 ns
+     - downstream FIFO port halves and then their core halves; the core relocks after release
+   * - ``rst_tst_n``
+     - 4 ``clk_tst`` cycles
+     - shift-clock divider, and in the test modes every register
+
+After ``rst_core_n`` is released, the tables are cleared for 256 ``clk_core``
+cycles (``STATUS`` bit 4 high). The upstream port reaches sync at least 133 us
+after its first K28.5 word.
+
+Scan
+----
+
+The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``rel`` has 10,364 scan
+flops and 39 lockup latches.
+
+.. list-table:: Chains of run rel
+   :header-rows: 1
+
+   * - group
+     - chains
+     - shift clock
+     - length (cells, lockup latches included)
+   * - 0
+     - 0 to 3
+     - ``shift_clk0``
+     - 642, 642, 642, 643
+   * - 1
+     - 4 to 7
+     - ``shift_clk1``
+     - 640, 640, 641, 641
+   * - 2
+     - 8 to 11
+     - ``shift_clk2``
+     - 640, 640, 640, 641
+   * - 3
+     - 12 to 15
+     - ``shift_clk3``
+     - 668, 668, 668, 668
+
+The chain definitions name every chain's group, shift clock, scan-in and
+scan-out ports, length, and its flops and lockup latches in shift order, both
+as JSON and as a DEF ``SCANCHAINS`` section.
+
+The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
+is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
+into every chain, so a load of the longest chain takes 668 divider cycles
+(26.7 us at 100 MHz). The divider state is output on ``tst_phase``.
+
+To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
+sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
+``tst_se`` net plus 10 ns before the next edge. In run ``rel`` that delay is
+6.05 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
+at least 16.1 ns. One divider cycle then gives each group its capture
+edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
+as before and unloads the chains while it loads the next pattern. The
+functional inputs are applied ahead of the capture edges and held through
+them. No STA mode times the change of ``tst_se``, so the wait must not be
+shortened.
+
+MBIST
+-----
+
+MBIST runs in func mode with ``clk_core`` at 115 MHz and ``rst_core_n``
+released. A rising edge of ``tst_mbist_start`` starts a session, which holds
+the functional side in reset and runs a March C- test on all 14 SRAMs at once.
+``tst_mbist_done`` rises at the end and stays high until ``tst_mbist_start``
+falls. ``tst_mbist_fail`` is then valid and holds until the next session. The
+tables are cleared after the session, as after a core reset.
+
+A session takes 5,145 ``clk_core`` cycles from the rising edge of
+``tst_mbist_start`` to ``tst_mbist_done``, which is 44.74 us at 115 MHz. The
+count was taken from the controller's state machine in the RTL, including the
+register stage beside each SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - start synchronizer and edge detection
+     - 3
+   * - functional enables low before ``A_BIST_EN`` rises
+     - 5
+   * - settling after ``A_BIST_EN``
+     - 3
+   * - March C-, 10 operations for each of 512 addresses (the 256-word SRAMs wait through the second half of every sweep)
+     - 5,120
+   * - drain after the last read
+     - 6
+   * - functional enables low after ``A_BIST_EN`` falls
+     - 3
+   * - release of the functional side before ``tst_mbist_done``
+     - 5
+   * - total
+     - 5,145
+
+The register stage beside each SRAM adds one cycle of read latency, so every
+read is compared three cycles after it is issued instead of two. The last
+compare falls within the drain, and the session keeps its length.
+
+Configuration
+-------------
+
+The registers are reached through configuration packets at hop 0 (interface
+manual, section Registers). After the resets:
+
+1. Wait for upstream sync (``STATUS`` bit 0) and for the end of the table
+   clear (``STATUS`` bit 4 low).
+2. Write ``UL_OFFSET``, the number of basic frames by which upstream TX
+   numbering runs behind upstream RX. Upstream TX frame T then leaves the pins
+   ``UL_OFFSET`` basic frames plus 32 ``clk_up`` cycles after RX frame T
+   arrives.
+3. Once the downstream port is in sync (``STATUS`` bit 1), read
+   ``DN_RX_ARRIVAL`` and write ``DN_RX_OFFSET`` at least 4 core cycles later
+   than it, modulo the core frame, so that a shift of one ``clk_dn`` word
+   between relocks cannot move a downstream frame into another core frame.
+4. Read ``DN_TX_FILL`` after every reset or relock of either port. The delay
+   from the upstream RX pins to the downstream TX pins less ``DN_TX_FILL``
+   ``clk_dn`` cycles is the same after every reset and relock, so the delay
+   reported for this radio must be corrected by it.
+5. Write ``DL_DELAY`` if the reset value of 4 does not suit, then the carriers
+   and the tables, and commit. The tables swap at the hyperframe named in the
+   commit's acknowledgement.
 
 Hand-off views
 --------------
 
-``make handoff`` collects GDS, LEF, Liberty, netlist, SPEF, the three
-SDC files, and the chain and group definitions (``scan_chains.json`` and the
-DEF ``SCANCHAINS`` section written by the stitching step). Only the placed
-database exists so far, so the routed views are not yet available.
+``make handoff FLOW_VARIANT=<run> HANDOFF_SIGNOFF=<func sign-off folder>
+HANDOFF_SIGNOFF_SHIFT=<shift sign-off folder>`` writes the views into
+``build/handoff``. It stops unless both sign-off folders judged the run's
+final database. ``make check_handoff`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``adm.gds``
+     - final layout
+   * - ``adm.lef``
+     - abstract: pins, supply taps, obstructions less the keep-out
+   * - ``adm.v``
+     - final netlist with scan
+   * - ``lib/adm_func_{slow,typ,fast}.lib``
+     - func mode at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C
+   * - ``lib/adm_shift_{slow,typ,fast}.lib``
+     - shift mode, scan port arcs
+   * - ``spef/adm_<corner>.spef``
+     - the sign-off's parasitics of each corner
+   * - ``sdc/adm_<mode>_<corner>.sdc``
+     - port constraints of func, shift and capture, with the block's clock arrival of the corner folded into the budgets and the shift clocks as virtual clocks
+   * - ``scan/scan_chains.json``, ``scan/scan_chains.def``
+     - chain and group definitions
+   * - ``scan/tst_se_delay.tsv``
+     - ``tst_se`` delay at each corner, for the tester's wait
+   * - ``ir/drop.tsv``, ``ir/taps.tsv``, ``ir/func/*.png``, ``ir/shift/*.png``
+     - worst drop a rail, current a tap and the drop maps of both workloads
+
+The check reads the abstract back against the final database and the pin plan
+of the floorplan, and times each port of the func and shift views in a
+wrapper of one instance against the block's own timing at the slow and fast
+corners. In run ``rel`` every port agreed within the check's 15 ps, the
+worst by 13.3 ps (hold of ``loc_ul_tready`` at the slow corner).
+
+Not checked
+-----------
+
+- The figures are those of run ``rel``. Its sign-off passed every check but
+  DRC (not run), setup slack (6 ps short on two endpoints) and electrical
+  limits (3 pins).
+- The abstract has no antenna figures, so the chip's antenna check does not
+  see the block's gates behind its input pins.
+- The port check compares the views at an output load of 1 fF. The slope of
+  the func views' load tables is the tool's and was not compared with the
+  block's own timing. The shift views' tables were measured at each load.
+- The shift views are measured the same way as the check times the block, so
+  the check only shows that they read back as written. The capture mode has
+  port constraints but no Liberty view.
+- The views carry no power figures, and the IR analysis is static. Dynamic
+  drop and the current density at the taps were not judged.

@@ -44,6 +44,9 @@ for variant in func shift; do
   step "IR maps, variant $variant" bash tests/ir_map/run.sh build/signoff/adm-$variant build/ir_map/$variant
 done
 step "IR maps, bad input" bash tests/ir_map/bad_input.sh
+step "hand-off views" make --no-print-directory handoff FLOW_VARIANT=$variant_name \
+  HANDOFF_SIGNOFF=build/signoff/adm-func HANDOFF_SIGNOFF_SHIFT=build/signoff/adm-shift
+step "hand-off views read back" make --no-print-directory check_handoff FLOW_VARIANT=$variant_name
 step "four-state reset simulation" make --no-print-directory check_reset
 step "forwarding latency" make --no-print-directory check_latency
 step "scan shift on the final netlist" bash tests/scan_shift/run.sh "$final"

@@ -50,9 +50,10 @@ of `test=mbist` (gatesim), not by a script of the project's own.
 |---|---|
 | `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs both sign-off variants and the project's own checks on the final database, and counts the steps (hours; outside CI) |
-| `make handoff` | collects GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC, chain and group definitions into `build/handoff` (run on `base`: 50 s) |
-| `make picture PICTURE_ODB=...` | the layout picture of a database |
+| `make signoff` | rebuilds everything from a clean checkout to GDS (ECO stage included), runs both sign-off variants side by side with `--record`, then the project's own checks on the final database, and counts the steps (hours; outside CI) |
+| `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
+| `bash tests/clock_trees.sh ODB SPEF_DIR OUT` | insertion delay, skew, SRAM lead and delay split of every clock tree (`runs/clock_trees.rst`) |
+| `make picture PICTURE_ODB=...`, `make congestion` | layout pictures of a database (800 and 3,000 pixels wide), and the global-route usage per gcell of `5_1_grt.odb` |
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
