@@ -238,7 +238,7 @@ its reason.
      - The mutants of ``loc_dl`` could not run, because the queue write written as an indexed part-select becomes a part-select with a negative base in the Yosys netlist, which Verilator 5.046 simulates as zeros.
      - The four queue entries are separate registers, written and read through a case on the pointer.
      - sign-off mutants with ``loc_dl`` mutated
-     - pending the closure run
+     - every bench run passes with ``loc_dl`` mutated and no mutant on; 26 of 30 and 16 of 20 killed (runs/mutants_second.rst)
    * - F4
      - ``test=throughput`` failed at 9 of 32 seeds, because the downstream reads stay a frame behind the arrivals after ``DN_RX_OFFSET`` is programmed in sync (run seeds1).
      - ``dn_deframer`` reads out both frames unused when it finds 16 words or more at ``cd = 0``, and counts a missed frame.

@@ -472,6 +472,8 @@ package adm_model_pkg;
     int ldl_skipped;
     bit drain_late_ok;
     int drain_late_seen;
+    // carriers being sent when a drain was abandoned
+    bit [31:0] drain_late_sending;
     int ldl_beats;
 
     // downstream epochs and read mapping
@@ -597,6 +599,7 @@ package adm_model_pkg;
       ldl_skipped = 0;
       drain_late_ok = 0;
       drain_late_seen = 0;
+      drain_late_sending = 0;
       ldl_beats = 0;
       dmap_ok = 0;
       loc_q = -NEVER;
@@ -2478,6 +2481,7 @@ package adm_model_pkg;
 
     function void drain_abandon(adm_drain d);
       drain_late_seen++;
+      if (d.pos < d.data.size()) drain_late_sending[d.dest[d.pos]] = 1;
       for (int i = d.pos; i < d.data.size(); i++) cflags[d.dest[i]][1] = 1;
       if (!drain_late_ok)
         fail($sformatf("loc_dl drain of period X %0d abandoned after %0d of %0d samples", md(d.p * 16, 256), d.pos, d.data.size()));

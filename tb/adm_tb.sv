@@ -872,6 +872,15 @@ class adm_env;
     carriers(4, 64);
     vif.lu_mode = 1;
 
+    // every carrier's configuration written in one packet and read back
+    d.delete();
+    for (int i = 0; i < 12; i++) d.push_back(i < 4 ? {1'b1, 6'h0, 9'(i * 64)} : {1'b1, 6'h0, 9'(256 + 17 * i)});
+    reg_write(R_CARRIER_CFG, d);
+    for (int i = 0; i < 12; i++) reg_read(R_CARRIER_CFG + i, v);
+    d.delete();
+    for (int i = 4; i < 12; i++) d.push_back(16'h0000);
+    reg_write(R_CARRIER_CFG + 4, d);
+
     // map edges
     reg_read(R_CARRIER_CFG + 11, v);
     xfer(m.pkt_read_reg(0, R_CARRIER_CFG + 12), e);
@@ -1412,10 +1421,14 @@ class adm_env;
 
     // drain stalls past the next period start: drain_late for the carrier in progress and those after
     for (int f = 0; f < 16; f++)
-      for (s = 0; s < 12; s++) dl.e[s * 16 + f] = dl.e[s * 16 + f] | dl_entry(0, 1, 0, 0, s < 6 ? 1 : 5);
+      for (s = 0; s < 12; s++) dl.e[s * 16 + f] = dl.e[s * 16 + f] | dl_entry(0, 1, 0, 0, s < 6 ? 9 : 11);
     reg_write1(R_CARRIER_CFG + 0, 16'h0000);
     reg_write1(R_CARRIER_CFG + 3, 16'h0000);
     reg_write1(R_CARRIER_CFG + 4, 16'h0000);
+    z = '{16'd64, 16'd0, 16'd64};
+    reg_write(R_CARRIER_SIZE + 9, z);
+    c = '{{1'b1, 6'h0, 9'd352}, 16'h0000, {1'b1, 6'h0, 9'd416}};
+    reg_write(R_CARRIER_CFG + 9, c);
     load_tables(dl, ul);
     commit(target);
     u_sw = m.dl_swap_u[$];
@@ -1430,6 +1443,16 @@ class adm_env;
     m.drain_late_ok = 0;
     if (m.drain_late_seen == 0) m.fail("no drain abandoned under back-pressure");
     for (int i = 0; i < 6; i++) reg_read(R_CARRIER_FLAGS + i, v);
+
+    // drain_late on the carrier being sent and on every enabled carrier after it
+    s = 0;
+    while (s < 32 && !m.drain_late_sending[s]) s++;
+    if (s == 32) m.fail("no carrier was being sent when the drain was abandoned");
+    for (int i = s; i < m.num_carriers; i++)
+      if (m.drain_late_sending[i] || m.carrier_en(i, m.up_u)) begin
+        reg_read(R_CARRIER_FLAGS + i, v);
+        if (!v[1]) m.fail($sformatf("carrier %0d flags %h after the abandoned drain, drain_late expected", i, v[3:0]));
+      end
   endtask
 
   task automatic test_stale();
