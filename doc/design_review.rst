@@ -231,7 +231,7 @@ its reason.
      - pending the closure run
    * - F2
      - The MBIST outputs run from one controller to all 14 SRAMs across the die and miss the slew limit at the SRAM BIST address and enable pins (0.685 ns against 0.595 ns on run rel).
-     - The BIST inputs are registered again in each SRAM wrapper, one pattern bit a wrapper, and the compare waits one more cycle.
+     - The BIST inputs are registered again in each SRAM wrapper, one pattern bit a wrapper, and the compare waits one more cycle. The 190 registers run on the core clocks of scan groups 1 (512-word wrappers) and 2 (256-word wrappers), because on the macros' own group 3 they put 27.09% of the scan flops in that group and the chains 11% apart (run c1, placement).
      - sign-off electrical; ``test=mbist`` on the RTL and both netlists
      - pending the closure run
    * - F3

@@ -67,6 +67,8 @@ module adm #(
 
     localparam GROUP_DN_TX_CORE = 3;
     localparam GROUP_SRAM = 3;
+    localparam GROUP_BIST_LONG = 1;
+    localparam GROUP_BIST_SHORT = 2;
 
     localparam GROUP_UP_RX_STORE = 3;
     localparam GROUP_DN_RX_STORE = 3;
@@ -87,6 +89,8 @@ module adm #(
     wire clk_up_tx_core = clk_core_g[GROUP_UP_TX_CORE];
     wire clk_cfg = clk_core_g[GROUP_CFG];
     wire clk_mbist = clk_core_g[GROUP_MBIST];
+    wire clk_bist_long = clk_core_g[GROUP_BIST_LONG];
+    wire clk_bist_short = clk_core_g[GROUP_BIST_SHORT];
     wire clk_up_rx_port = clk_up_g[GROUP_UP_RX_PORT];
     wire clk_up_rx_core = clk_core_g[GROUP_UP_RX_CORE];
     wire clk_dn_tx_port = clk_dn_g[GROUP_DN_TX_PORT];
@@ -918,6 +922,7 @@ module adm #(
     // the capture registers run on the core reset, so mbist reads them while the functional side is held
     sram_512x32 u_dlr0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (dlr0_men),
         .wen       (dlr0_wen),
@@ -936,6 +941,7 @@ module adm #(
 
     sram_512x32 u_dlr1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (dlr1_men),
         .wen       (dlr1_wen),
@@ -954,6 +960,7 @@ module adm #(
 
     sram_512x32 u_drop0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (drop0_men),
         .wen       (drop0_wen),
@@ -972,6 +979,7 @@ module adm #(
 
     sram_512x32 u_drop1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (drop1_men),
         .wen       (drop1_wen),
@@ -990,6 +998,7 @@ module adm #(
 
     sram_512x32 u_ulr0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (ulr0_men),
         .wen       (ulr0_wen),
@@ -1008,6 +1017,7 @@ module adm #(
 
     sram_512x32 u_ulr1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (ulr1_men),
         .wen       (ulr1_wen),
@@ -1026,6 +1036,7 @@ module adm #(
 
     sram_512x32 u_lul0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (lul0_men),
         .wen       (lul0_wen),
@@ -1044,6 +1055,7 @@ module adm #(
 
     sram_512x32 u_lul1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_long),
         .rst_n     (rst_core_n_s),
         .men       (lul1_men),
         .wen       (lul1_wen),
@@ -1062,6 +1074,7 @@ module adm #(
 
     sram_256x32 u_cwu (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (cwu_men),
         .wen       (cwu_wen),
@@ -1080,6 +1093,7 @@ module adm #(
 
     sram_256x32 u_cwd (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (cwd_men),
         .wen       (cwd_wen),
@@ -1098,6 +1112,7 @@ module adm #(
 
     sram_256x16 u_tdl0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (tdl0_men),
         .wen       (tdl0_wen),
@@ -1116,6 +1131,7 @@ module adm #(
 
     sram_256x16 u_tdl1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (tdl1_men),
         .wen       (tdl1_wen),
@@ -1134,6 +1150,7 @@ module adm #(
 
     sram_256x16 u_tul0 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (tul0_men),
         .wen       (tul0_wen),
@@ -1152,6 +1169,7 @@ module adm #(
 
     sram_256x16 u_tul1 (
         .clk       (clk_sram),
+        .bist_clk  (clk_bist_short),
         .rst_n     (rst_core_n_s),
         .men       (tul1_men),
         .wen       (tul1_wen),

@@ -1,5 +1,6 @@
 module sram_512x32 (
     input  wire        clk,
+    input  wire        bist_clk,
     input  wire        rst_n,
     input  wire        men,
     input  wire        wen,
@@ -20,6 +21,8 @@ module sram_512x32 (
     // One controller serves all 14 macros across the die, so its outputs are
     // registered here and only short wires reach the macro pins. The keep
     // stops synthesis from merging the equal registers of the 14 wrappers.
+    // They run on bist_clk, a core clock of another scan group than the
+    // macro's, to keep the groups balanced.
     reg        bist_en_q;
     reg        bist_men_q;
     reg        bist_wen_q;
@@ -28,7 +31,7 @@ module sram_512x32 (
     reg        bist_din_q;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_en_q <= 1'b0;
             bist_men_q <= 1'b0;
