@@ -7,7 +7,7 @@ them to new downstream slots and frames, and builds every uplink slot from the
 downstream port, the local radio or their saturating sum. It is one flat block
 in IHP SG13G2 at 115 MHz with 14 SRAM macros, implemented with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, clock, scan
-and repair scripts. The RTL is frozen at commit 160970c (specification,
+and repair scripts. The RTL is frozen at commit 6422b8b (specification,
 section RTL freeze): later RTL changes need a reason from a report, a review
 or a failing test.
 
