@@ -3,7 +3,7 @@
 # matches nothing, no illegal macro, no unconnected supply
 set -uo pipefail
 cd "$(dirname "$0")/.."
-odb=${PLACED_ODB:-build/flow/results/ihp-sg13g2/adm/base/3_place.odb}
+odb=${PLACED_ODB:-build/flow/results/ihp-sg13g2/adm/c2/3_place.odb}
 out=build/check_placed
 mkdir -p "$out"
 passed=0

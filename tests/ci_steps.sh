@@ -35,13 +35,14 @@ step_signoff() {
   [ "$status" -eq 0 ] && ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log"
 }
 mkdir -p build/ci
+variant=${FLOW_VARIANT:-$(sed -n 's/^FLOW_VARIANT ?= //p' Makefile)}
 
 step "" "sign-off lock, design, bench, coverage and mutants" step_signoff build/ci/bench.log run signoff/adm.toml --only lock,design,bench,coverage,mutants
 step reset_xcheck "four-state reset simulation" make --no-print-directory check_reset
 step "" "forwarding latency" make --no-print-directory check_latency
 step "" "flow through global placement" make --no-print-directory place
 step check_placed "placed design against constraints and supplies" make --no-print-directory check_placed
-step "" "early sign-off on the placed database" step_signoff build/ci/early.log run signoff/adm.toml --early build/flow/results/ihp-sg13g2/adm/base/3_place.odb
+step "" "early sign-off on the placed database" step_signoff build/ci/early.log run signoff/adm.toml --early build/flow/results/ihp-sg13g2/adm/$variant/3_place.odb
 step check_floorplan "floorplan check" make --no-print-directory check_floorplan
 step check_scan "scan check" make --no-print-directory check_scan
 step "" "scan shift simulation on the placed netlist" make --no-print-directory check_scan_shift

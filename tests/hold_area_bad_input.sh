@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-database=${1:-build/flow/results/ihp-sg13g2/adm/base/6_final.odb}
+database=${1:-build/flow/results/ihp-sg13g2/adm/c2/6_final.odb}
 out=${HOLD_BAD_DIR:-build/hold_bad}
 mkdir -p "$out"
 HOLD_DB=$database BAD_DB=$out/bad.odb openroad -no_init -exit tests/hold_area_bad.tcl > "$out/make.log" 2>&1 \

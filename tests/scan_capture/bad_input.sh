@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-database=${1:-build/flow/results/ihp-sg13g2/adm/base/6_final.odb}
+database=${1:-build/flow/results/ihp-sg13g2/adm/c2/6_final.odb}
 chain_list=${2:-$(dirname "$database")/scan_chains.json}
 out=${SCAN_CAPTURE_BAD_DIR:-build/scan/capture_bad}
 mkdir -p "$out"

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-database=${1:-build/flow/results/ihp-sg13g2/adm/base/6_final.odb}
+database=${1:-build/flow/results/ihp-sg13g2/adm/c2/6_final.odb}
 chain_list=${2:-$(dirname "$database")/scan_chains.json}
 out=${SCAN_CAPTURE_DIR:-build/scan/capture}
 jobs=${NUM_CORES:-3}

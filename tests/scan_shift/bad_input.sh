@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-database=${1:-build/flow/results/ihp-sg13g2/adm/base/6_final.odb}
+database=${1:-build/flow/results/ihp-sg13g2/adm/c2/6_final.odb}
 chain_list=${2:-$(dirname "$database")/scan_chains.json}
 out=${SCAN_SHIFT_BAD_DIR:-build/scan/shift_bad}
 mkdir -p "$out"
