@@ -144,10 +144,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 set places_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set added 0
+
+# setup
+# Cells on the paths that miss are sized up on the sign-off parasitics. No
+# buffer is added and no pin swapped, because a new or rewired net has no
+# extracted wire to be timed with.
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_size_down -skip_last_gasp -repair_tns 100
+report_worst_slack -max
 
 # hold
 # A delay cell at the pin, one for each 0.25 ns short at the fast corner,
@@ -225,8 +236,8 @@ check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# A net whose pins changed, or that reaches a cell that moved, loses its
-# wires and is routed again.
+# A net whose pins changed, or that reaches a cell that moved or was resized,
+# loses its wires and is routed again.
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -236,7 +247,8 @@ foreach net [$block getNets] {
       break
     }
     set inst [$iterm getInst]
-    if { ![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] != [$inst getLocation] } {
+    if { ![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] != [$inst getLocation]
+         || [dict get $masters_before [$inst getName]] != [[$inst getMaster] getName] } {
       set changed 1
     }
   }
