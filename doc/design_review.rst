@@ -228,12 +228,12 @@ its reason.
      - The slowest functional path of every routed run runs from a carrier's ``drain_count`` through a ten-bit compare, a priority encoder, a carrier-number compare and a 12-way select into ``u_loc_dl.cur_left`` (+0.088 ns on run base, -0.006 ns on run rel at sign-off).
      - Each carrier keeps ``drain_pending`` (enabled with a nonzero count) in a flop, and ``loc_dl`` picks its carrier one-hot and selects count and base by an AND-OR. The cycle behaviour is unchanged.
      - sign-off slack; the bench
-     - pending the closure run
+     - the drain path is no longer among the worst paths; func setup +0.199 ns at the slow corner (run c2)
    * - F2
      - The MBIST outputs run from one controller to all 14 SRAMs across the die and miss the slew limit at the SRAM BIST address and enable pins (0.685 ns against 0.595 ns on run rel).
      - The BIST inputs are registered again in each SRAM wrapper, one pattern bit a wrapper, and the compare waits one more cycle. The 190 registers run on the core clocks of scan groups 1 (512-word wrappers) and 2 (256-word wrappers), because on the macros' own group 3 they put 27.09% of the scan flops in that group and the chains 11% apart (run c1, placement).
      - sign-off electrical; ``test=mbist`` on the RTL and both netlists
-     - pending the closure run
+     - no slew, capacitance or fanout miss, ``test=mbist`` passed in gatesim (run c2)
    * - F3
      - The mutants of ``loc_dl`` could not run, because the queue write written as an indexed part-select becomes a part-select with a negative base in the Yosys netlist, which Verilator 5.046 simulates as zeros.
      - The four queue entries are separate registers, written and read through a case on the pointer.

@@ -7,24 +7,25 @@ at ten TopMetal1 taps and drives its clocks, resets and test ports. Port
 functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
-Every figure here comes from run ``rel`` (the committed flow with its ECO
-stage) and from the sign-off of that run in both variants. The views are made
-again from the final run by ``make handoff``, and the figures must then be
-taken from it.
+Every measured figure here names the run that made it. Most come from run
+``c2`` (the committed flow with its ECO stage, on the frozen RTL) and from the
+sign-off of that run in both variants. The few that still come from the
+earlier run ``rel`` say so. The views are made again from the final run by
+``make handoff``, and the figures must then be taken from it.
 
 Outline and keep-out
 --------------------
 
 The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
-``rel`` database. The origin is the southwest corner and the block is placed
+``c2`` database. The origin is the southwest corner and the block is placed
 unrotated.
 
 The keep-out at the northeast corner is a quarter of the width by a third of
-the height, snapped to the site and row grid: it runs from (1,798.08,
-1,141.56) to the northeast corner, 599.52 by 570.78 um. The block has no
-cells, routing or supply shapes there on any layer, and the abstract has no
-obstruction there. It is reserved for the chip's jitter-cleaning PLL, and chip
-routing may use it on every layer.
+the height, snapped to the site and row grid: in run ``c2`` it runs from
+(1,798.08, 1,141.56) to the northeast corner, 599.52 by 570.78 um. The block
+has no cells, routing or supply shapes there on any layer, and the abstract
+has no obstruction there. It is reserved for the chip's jitter-cleaning PLL,
+and chip routing may use it on every layer.
 
 Elsewhere the abstract obstructs Metal1 to TopMetal1 over the whole block,
 except for a clearance of the layer's minimum spacing around each pin.
@@ -36,7 +37,7 @@ Pins
 Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
 pins are spread over the middle of their stretch of edge.
 
-.. list-table:: Signal pins of run rel
+.. list-table:: Signal pins of run c2
    :header-rows: 1
 
    * - edge
@@ -87,10 +88,10 @@ three on the north edge west of the keep-out and two on the south edge. Each
 via array on every tap. The block has no other supply pin and no ring.
 
 The currents are those of the static IR analysis of the sign-off of run
-``rel``: the func variant runs ``test=workload`` (110 mW) and the shift variant
-``test=shift_random`` (51.8 mW), at the typical corner and 1.2 V.
+``c2``: the func variant runs ``test=workload`` (112 mW) and the shift variant
+``test=shift_random`` (52.4 mW), at the typical corner and 1.2 V.
 
-.. list-table:: Supply taps and their currents, run rel
+.. list-table:: Supply taps and their currents, run c2
    :header-rows: 1
 
    * - rail
@@ -101,59 +102,59 @@ The currents are those of the static IR analysis of the sign-off of run
    * - ``VDD``
      - south
      - 526.6 to 562.6
-     - 23.3
-     - 9.8
+     - 23.8
+     - 9.9
    * - ``VDD``
      - south
      - 1,726.6 to 1,762.6
-     - 24.2
+     - 24.5
      - 11.3
    * - ``VDD``
      - north
      - 226.6 to 262.6
-     - 14.7
+     - 14.8
      - 7.0
    * - ``VDD``
      - north
      - 826.6 to 862.6
-     - 15.3
-     - 7.5
+     - 15.5
+     - 7.6
    * - ``VDD``
      - north
      - 1,426.6 to 1,462.6
-     - 14.5
-     - 7.6
+     - 15.0
+     - 7.8
    * - ``VSS``
      - south
      - 576.6 to 612.6
-     - 22.6
-     - 9.6
+     - 23.0
+     - 9.8
    * - ``VSS``
      - south
      - 1,776.6 to 1,812.6
-     - 23.1
-     - 10.7
+     - 23.4
+     - 10.8
    * - ``VSS``
      - north
      - 276.6 to 312.6
-     - 16.2
+     - 16.4
      - 7.7
    * - ``VSS``
      - north
      - 876.6 to 912.6
-     - 15.8
-     - 7.7
+     - 16.0
+     - 7.8
    * - ``VSS``
      - north
      - 1,476.6 to 1,512.6
-     - 14.4
-     - 7.4
+     - 14.8
+     - 7.6
 
 The chip's static IR budget is 2% of the supply (24 mV). With every tap held
 at its nominal voltage, the block's own worst drop is the share of that budget
 that it takes, and the chip's grid and package must stay within the rest.
 
-.. list-table:: Worst static drop inside the block, run rel
+.. list-table:: Worst static drop inside the block, run c2
    :header-rows: 1
 
    * - workload
@@ -163,29 +164,29 @@ that it takes, and the chip's grid and package must stay within the rest.
      - share of the 2% budget
    * - func
      - ``VDD``
-     - 9.97
-     - 0.83%
-     - 42%
+     - 9.84
+     - 0.82%
+     - 41%
    * - func
      - ``VSS``
-     - 11.68
-     - 0.97%
-     - 49%
+     - 11.45
+     - 0.95%
+     - 48%
    * - shift
      - ``VDD``
-     - 4.72
-     - 0.39%
+     - 4.77
+     - 0.40%
      - 20%
    * - shift
      - ``VSS``
-     - 5.39
+     - 5.41
      - 0.45%
-     - 22%
+     - 23%
 
 The specification limits the block's drop to 1.6% at the workload's power,
 so that it stays within the 2% at 1.25 times that power. The worst drop of run
-``rel`` (0.97% on ``VSS``) becomes 1.21% at 1.25 times the power, 61% of the
-budget, which leaves 0.79% (9.5 mV) for the chip's grid and package.
+``c2`` (0.95% on ``VSS``) becomes 1.19% at 1.25 times the power, 60% of the
+budget, which leaves 0.81% (9.7 mV) for the chip's grid and package.
 
 Clocks and port budgets
 -----------------------
@@ -270,7 +271,7 @@ from the port to the first register or from the last register to the port,
 clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
 ``tst_mode`` and ``tst_se`` are static in every mode.
 
-.. list-table:: Clock arrival at the reference register of each budget, run rel (ns)
+.. list-table:: Clock arrival at the reference register of each budget, run c2 (ns)
    :header-rows: 1
 
    * - clock
@@ -278,24 +279,24 @@ clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
      - typical
      - fast
    * - ``clk_core``
-     - 1.91 to 2.12
-     - 1.24 to 1.38
-     - 0.87 to 0.96
+     - 1.86 to 2.07
+     - 1.20 to 1.34
+     - 0.84 to 0.93
    * - ``clk_up``
-     - 1.01 to 1.12
-     - 0.65 to 0.72
-     - 0.45 to 0.50
+     - 1.09 to 1.21
+     - 0.70 to 0.78
+     - 0.48 to 0.54
    * - ``clk_dn``
-     - 1.14 to 1.26
-     - 0.74 to 0.83
-     - 0.52 to 0.58
+     - 1.19 to 1.32
+     - 0.78 to 0.86
+     - 0.54 to 0.60
 
 The constraints take as reference the register whose arrival lies nearest
 the mean of the clock's registers, and each figure gives its early and late
 arrival. The port constraints of the hand-off add them to the budgets, so the
 chip's clock tree must allow for them. In the test modes the shift clocks
-arrive 2.2 to 3.6 ns after their ``clk_tst`` edge at the slow corner, the
-divider included.
+of run ``c2`` arrive 2.3 to 3.4 ns after their ``clk_tst`` edge at the slow
+corner, the divider included.
 
 Timing views
 ------------
@@ -306,17 +307,20 @@ driving cell and the port load. Every arc counts from the clock at the
 block's port and contains the block's own clock tree. The chip must therefore
 be timed with propagated clocks. With ideal clocks OpenSTA subtracts the
 views' clock tree path (``min_clock_tree_path``, ``max_clock_tree_path``) once
-more, and ``up_rx_data[0]`` then read 0.96 ns too little setup slack at the
-slow corner.
+more. On the views of run ``rel``, ``up_rx_data[0]`` then read 0.96 ns too
+little setup slack at the slow corner. This was not measured again on run
+``c2``.
 
 A view holds one delay table for each arc, so the earliest and the latest
-clock to output are the same in it. In the block the earliest runs up to 13 ps
-ahead of the latest at the slow corner (5 ps at the fast corner), and hold at
-the outputs reads that much better from the views.
+clock to output are the same in it. In the block of run ``rel`` the earliest
+ran up to 13 ps ahead of the latest at the slow corner (5 ps at the fast
+corner), and hold at the outputs read that much better from the views. This
+was not measured again on run ``c2``.
 
 The views are nominal and carry no on-chip derate. The sign-off's 5% derate
 cost ``up_rx_data[0]`` 0.13 ns of setup slack at the slow corner of run
-``rel``, so the chip must time the ports with its own derate or a margin.
+``rel`` (not measured again on run ``c2``), so the chip must time the ports
+with its own derate or a margin.
 
 The func views cover every port in functional mode. The shift views hold the
 scan ports' arcs for the shift mode. Their setup and hold count from the
@@ -363,47 +367,49 @@ Scan
 ----
 
 The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
-4g+3 form group g and shift on ``shift_clk{g}``. Run ``rel`` has 10,364 scan
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``c2`` has 10,567 scan
 flops and 39 lockup latches.
 
-.. list-table:: Chains of run rel
+.. list-table:: Chains of run c2
    :header-rows: 1
 
    * - group
      - chains
      - shift clock
-     - length (cells, lockup latches included)
+     - length (flops, lockup latches not counted)
    * - 0
      - 0 to 3
      - ``shift_clk0``
-     - 642, 642, 642, 643
+     - 644, 645, 645, 645
    * - 1
      - 4 to 7
      - ``shift_clk1``
-     - 640, 640, 641, 641
+     - 668, 668, 668, 669
    * - 2
      - 8 to 11
      - ``shift_clk2``
-     - 640, 640, 640, 641
+     - 660, 660, 661, 661
    * - 3
      - 12 to 15
      - ``shift_clk3``
-     - 668, 668, 668, 668
+     - 668, 668, 668, 669
 
-The chain definitions name every chain's group, shift clock, scan-in and
-scan-out ports, length, and its flops and lockup latches in shift order, both
-as JSON and as a DEF ``SCANCHAINS`` section.
+Chain 2 and chains 4 to 15 each hold three lockup latches, and chains 0, 1
+and 3 none. The chain definitions name every chain's group, shift clock,
+scan-in and scan-out ports, length, and its flops and lockup latches in shift
+order, both as JSON and as a DEF ``SCANCHAINS`` section.
 
 The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
 is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
-into every chain, so a load of the longest chain takes 668 divider cycles
-(26.7 us at 100 MHz). The divider state is output on ``tst_phase``.
+into every chain, so a load of the longest chain of run ``c2`` takes 669
+divider cycles (26.8 us at 100 MHz). The divider state is output on
+``tst_phase``.
 
 To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
 sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
-``tst_se`` net plus 10 ns before the next edge. In run ``rel`` that delay is
-6.05 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
-at least 16.1 ns. One divider cycle then gives each group its capture
+``tst_se`` net plus 10 ns before the next edge. In run ``c2`` that delay is
+5.32 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
+at least 15.4 ns. One divider cycle then gives each group its capture
 edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
 as before and unloads the chains while it loads the next pattern. The
 functional inputs are applied ahead of the capture edges and held through
@@ -512,15 +518,25 @@ final database. ``make check_handoff`` reads them back.
 The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
-corners. In run ``rel`` every port agreed within the check's 15 ps, the
-worst by 13.3 ps (hold of ``loc_ul_tready`` at the slow corner).
+corners. The check will be rerun on the views of run ``c2``. On the views of
+run ``rel`` every port agreed within the check's 15 ps, the worst by 13.3 ps
+(hold of ``loc_ul_tready`` at the slow corner).
 
 Not checked
 -----------
 
-- The figures are those of run ``rel``. Its sign-off passed every check but
-  DRC (not run), setup slack (6 ps short on two endpoints) and electrical
-  limits (3 pins).
+- The figures are those of run ``c2`` unless they name run ``rel``. Its
+  sign-off found no slack or electrical miss in either variant: the worst
+  setup slack is +0.199 ns (func, slow corner), and the worst hold slack
+  +0.056 ns in func and +0.037 ns in shift (fast corner). Its DRC was still
+  running when these notes were written.
+- The func currents and drops come from the first sign-off of run ``c2``, on
+  the same database, because the func IR analysis of the second sign-off had
+  not finished when these notes were written. For shift the two sign-offs
+  give the same IR results.
+- The hand-off views of run ``c2`` have not yet been made or read back. The
+  port check's agreement, the ideal-clock error, the views' early and late
+  clock to output and the cost of the derate are those of run ``rel``.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
 - The port check compares the views at an output load of 1 fF. The slope of

@@ -110,6 +110,46 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; LVS passed; DRC not run
      - 1,231,584
      - eco.rst
+   * - ``t1``
+     - 5021976, F1 to F3
+     - detailed route, stopped in its ECO stage once run c1 had started
+     - +0.051 at global route after repair (-0.274 before)
+     - not measured
+     - not run
+     - 0
+     - not run
+     - not measured
+     - none; first run with the wire model of flow/rc.tcl and the test modes' hold lists in the ECO stage
+   * - ``c1``
+     - 160970c, fixed die, wire model of flow/rc.tcl, ECO on scaled parasitics
+     - GDS, sign-off of the routed checks only (no DRC)
+     - -0.094 (func, one endpoint of the ``cfg`` register read)
+     - -0.094
+     - +0.036 (fast)
+     - 0
+     - 0 router, 0 antenna; DRC not run
+     - not measured
+     - closure_c1.rst
+   * - ``c1e``
+     - ECO stage with setup sizing on the routed database of c1
+     - routed database, sign-off of the routed checks only
+     - +0.297
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0 router, 0 antenna; DRC not run
+     - not measured
+     - closure_c1.rst
+   * - ``c2``
+     - 6422b8b, BIST registers on groups 1 and 2; ``make signoff`` from a clean checkout of e9f700a
+     - GDS, whole sign-off in both variants
+     - +0.199 (func); +0.513 in shift and capture
+     - 0
+     - +0.037 (shift, fast)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in closure_c2.rst
+     - 1,241,057
+     - closure_c2.rst, worst_paths.rst
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

@@ -1,5 +1,66 @@
-Worst paths of run base
-=======================
+Worst paths
+===========
+
+Run c2
+------
+
+The worst paths of each mode in the sign-off of run c2 (func variant, the
+sign-off's own reports, which list up to five paths a path group). Slack is
+in ns, the group is the capturing clock. Capture mode times the same paths as
+shift mode and reads the same figures. The drain path into
+``u_loc_dl.cur_left`` (F1 in the design review), the slowest functional path
+of every earlier routed run, is no longer among them, and the worst
+functional setup path keeps 0.199 ns, 2.3% of the period.
+
+func mode, setup at the slow corner::
+
+   +0.199  clk_core   u_dl_remap.copy_data[6]$_DFF_PN0_ -> u_dl_remap.store_addr[7]$_DFF_PN0_
+   +0.325  clk_core   u_cfg.u_regs.ul_offset_q[1]$_DFF_PN0_ -> u_tul1.u_macro
+   +0.401  clk_core   u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[9].u_carrier_state.drain_pending$_DFFE_PN0P_
+   +0.411  clk_core   u_cfg.u_regs.ul_offset_q[1]$_DFF_PN0_ -> u_tul1.u_macro
+   +0.434  clk_core   loc_dl_tready -> u_loc_dl.queue1[1]$_DFFE_PN0P_
+
+func mode, hold at the fast corner::
+
+   +0.056  clk_core   u_dn_framer.wr_wait_data_q[0]$_DFFE_PN0P_ -> u_cwu.u_macro
+   +0.062  clk_core   u_ul_remap.head1_word[21]$_DFFE_PN0P_ -> u_ulr1.u_macro
+   +0.069  clk_core   u_dn_framer.wr_wait_data_q[3]$_DFFE_PN0P_ -> u_cwu.u_macro
+   +0.069  clk_core   u_dl_remap.copy_data[1]$_DFF_PN0_ -> u_tdl0.u_macro
+   +0.076  clk_core   u_cwu.bist_addr_q[4]$_DFF_PN0_ -> u_cwu.u_macro
+   +0.111  clk_up     u_up_tx_fifo.data_q[24]$_DFF_PN0_ -> up_tx_data[24]
+   +0.113  clk_up     u_up_tx_fifo.data_q[13]$_DFF_PN0_ -> up_tx_data[13]
+   +0.114  clk_up     u_up_tx_fifo.data_q[25]$_DFF_PN0_ -> up_tx_data[25]
+   +0.114  clk_up     u_up_tx_fifo.data_q[10]$_DFF_PN0_ -> up_tx_data[10]
+   +0.116  clk_up     u_up_tx_fifo.data_q[9]$_DFF_PN0_ -> up_tx_data[9]
+
+shift mode, setup at the slow corner::
+
+   +0.513  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[5].u_carrier_state.drain_pending$_DFFE_PN0P_
+   +0.717  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[4].u_carrier_state.drain_count[4]$_DFFE_PN0P_
+   +0.780  shift_clk2 u_dl_remap.copy_data[6]$_DFF_PN0_ -> car[5].u_carrier_state.drain_count[9]$_DFFE_PN0P_
+   +0.787  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[4].u_carrier_state.drop_count[4]$_DFF_PN0_
+   +0.808  shift_clk2 u_dl_remap.copy_data[6]$_DFF_PN0_ -> car[5].u_carrier_state.drop_count[9]$_DFF_PN0_
+   +0.956  path       up_rx_data[28] -> u_up_rx_fifo.g_row[4].word_q[28]$_DFFE_PN0P_
+   +0.963  path       up_rx_data[28] -> u_up_rx_fifo.g_row[5].word_q[28]$_DFFE_PN0P_
+   +0.966  path       up_rx_data[28] -> u_up_rx_fifo.g_row[6].word_q[28]$_DFFE_PN0P_
+   +0.969  path       up_rx_data[28] -> u_up_rx_fifo.g_row[2].word_q[28]$_DFFE_PN0P_
+   +0.970  path       up_rx_data[28] -> u_up_rx_fifo.g_row[3].word_q[28]$_DFFE_PN0P_
+
+shift mode, hold at the fast corner::
+
+   +0.037  shift_clk3 tst_si[12] -> u_ulr0.dout[11]$_DFF_PN0_
+   +0.077  shift_clk1 tst_si[6] -> u_dl_remap.valid0[17]$_DFF_PN0_
+   +0.087  shift_clk0 u_cfg.u_forward.data_q[89]$_DFF_PN0_ -> u_cfg.u_rx_up.store[0].store_q[9]$_DFF_PN0_
+   +0.089  shift_clk2 tst_si[8] -> u_up_tx_fifo.g_row[15].word_q[14]$_DFFE_PN0P_
+   +0.089  shift_clk0 u_cfg.u_forward.data_q[177]$_DFF_PN0_ -> u_cfg.u_rx_up.store[8].store_q[11]$_DFF_PN0_
+   +0.092  shift_clk0 u_cfg.u_forward.data_q[161]$_DFF_PN0_ -> u_cfg.u_rx_up.store[1].store_q[11]$_DFF_PN0_
+   +0.092  shift_clk0 u_cfg.u_forward.data_q[25]$_DFF_PN0_ -> u_cfg.u_rx_up.store[1].store_q[9]$_DFF_PN0_
+   +0.092  shift_clk0 u_cfg.u_forward.data_q[137]$_DFF_PN0_ -> u_cfg.u_rx_up.store[11].store_q[9]$_DFF_PN0_
+   +0.098  shift_clk2 u_ul_remap.seen0[122]$_DFFE_PN0P_ -> u_ul_remap.seen0[89]$_DFFE_PN0P_
+   +0.102  shift_clk2 u_ul_remap.seen1[40]$_DFFE_PN0P_ -> u_ul_remap.seen1[122]$_DFFE_PN0P_
+
+Run base
+--------
 
 Worst setup and hold path in each mode and corner, as the whole sign-off of
 run base read them (``runs/signoff_base.rst``; the func and shift variants
