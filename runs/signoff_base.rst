@@ -68,5 +68,6 @@ The misses, the same in both variants and listed in ``signoff/pending``::
 The flow's timing had passed every one of these pins. The cause is the wire
 model (``runs/eco.rst``), and the ECO stage clears the hold misses on the same
 database. The IR maps of both workloads, drawn from the runs' voltage files
-by ``tests/ir_map/run.sh``, are in ``runs/ir/`` (scale 0 to 19.2 mV, the
-limit). The figures of the shift run stand in ``runs/signoff.csv``.
+by ``tests/ir_map/run.sh``, were in ``runs/ir/`` (scale 0 to 19.2 mV, the
+limit), which now holds those of run c2. ``runs/signoff.csv`` now holds the
+figures of run c2.

@@ -11,35 +11,47 @@ and repair scripts. The RTL is frozen at commit 6422b8b (specification,
 section RTL freeze): later RTL changes need a reason from a report, a review
 or a failing test.
 
-![routed layout of run base](runs/layout_routed.png)
+![routed layout of run c2](runs/layout_routed.png)
 
-The design is **not signed off**. The whole sign-off has run on both variants
-of the routed run `base`; what it failed stands in `signoff/pending`. Run
-`rel`, the committed flow with its ECO stage from a clean build folder, has
-passed every check but DRC (not run on it), slack (6 ps) and electrical (3
-pins). The table gives each target against the latest measured result and
-the run that made it. Runs are described in `runs/README.rst`.
+The routed database of run c2 is signed off: `signoff` gave SIGNOFF PASS in
+both variants (func with `test=workload`, shift with `test=shift_random`),
+with every check passed, DRC and LVS included. The database was built by
+`make signoff` from a clean checkout of commit e9f700a (flow, ECO stage, GDS
+and the project's own checks, all 15 of which passed). That command's own
+sign-off failed only on five rows that `signoff/pending` still held for an
+earlier run, which nothing failed under any more; the rows were removed and
+both variants were signed off again on the same database at commit 8be2197
+(`runs/closure_c2.rst`). The ECO stage has gained a setup sizing step since
+then, so one more `make signoff` from a clean checkout of the current commit
+is still to be run, and release 1.0 waits for it. `signoff/pending` is empty.
+The table gives each target against the sign-off of run c2.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup slack at sign-off: base met (+0.09 ns slow), rel -0.006 ns on two endpoints of the drain path into `u_loc_dl.cur_left`, e2 +0.012 ns in every mode | `base`, `rel`, `e2` | met on base and e2, 6 ps short on rel |
-| placed slow-corner WNS on `clk_core` | no worse than -0.43 ns | +0.31 ns (ideal clocks) | `r1` (RTL c6f1bf8) | met |
-| hold in func, shift and capture | no miss at any corner | base: 13 func endpoints miss, worst -0.28 ns (fast, `tst_si` to scan data pins); after the ECO stage none (rel +0.017 ns, e2 +0.003 ns) | `base` whole sign-off, `rel` and `e2` partial | met after the ECO stage |
-| setup in shift and capture | no miss | base -0.099 ns on one path between scan groups; rel and e2 met | `base`, `rel`, `e2` | met after the ECO stage |
-| electrical (slew, capacitance) | Liberty and SDC limits | base: 76 pins over slew, 5 over capacitance; rel: 2 SRAM inputs over slew (0.685 ns against 0.595), 1 load of 323 fF against 300 | `base`, `rel` | open |
-| hold buffers | under 10% of cell area | 392 buffers, 0.52% | `base`, `tests/hold_area.tcl` | met |
-| static IR drop | 1.6% (the requirements' 2% at 1.25 times the workload's power) | 0.96% func (`test=workload`), 0.45% shift (`test=shift_random`) | `base` whole sign-off | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0, LVS 12 of 12 items | `base` whole sign-off | met |
-| DRC (kit deck) | clean | 3 of 3 items passed in both variants (2 h 7 min a run); not run on `rel` | `base` whole sign-off | met on base |
-| cells | about 31,000 (`NUM_CARRIERS` 12 to 24) | 99,973 after synthesis, 49,115 without buffers and ties (sign-off logic_cells), at 12 carriers | `base` | off the estimate, see the specification, section Size |
-| utilization less the keep-out | 52% at the floorplan | 51.8% at the floorplan, 53.5% routed | `r1`, `e1` | met |
-| scan groups and chains | 23 to 27% a group, chains within 5% | 24.71 to 25.78%, chains 640 to 668 flops, 39 lockup latches | `r1`, `base` | met |
-| global-route overflow | 0 | 0 | `base` | met |
-| throughput | 990 slots per 1,000 cycles | 1,000 | bench2 | met |
-| testbench on the RTL and both netlists | every run passes | 11 of 11 runs on the RTL, the synthesized and the final netlist (gatesim, four starts each), `test=mbist` included | `base` whole sign-off | met |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off coverage, in CI | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutants, in CI | met |
-| forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 41 epochs | `runs/latency_first.rst` | met |
+| target | limit | measured (run c2 unless named) | state |
+|---|---|---|---|
+| clock | 115 MHz (8.695 ns) | func setup +0.199 ns at the slow corner (2.3% of the period), typical and fast corners met | met |
+| setup in shift and capture | no miss | +0.513 ns at the slow corner | met |
+| hold in func, shift and capture | no miss at any corner | +0.056 ns func, +0.037 ns shift and capture, at the fast corner | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner in either variant | met |
+| hold buffers | under 10% of cell area | 529 buffers, 0.70% (`tests/hold_area.tcl`) | met |
+| static IR drop | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 0.95% func (`VSS`, 11.5 mV, `test=workload`, 112.3 mW), 0.45% shift (`VSS`, 5.4 mV, `test=shift_random`) | met |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0, LVS 12 of 12 items | met |
+| DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
+| die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, fixed in `flow/floorplan.tcl` | met |
+| cells | about 31,000 (`NUM_CARRIERS` 12 to 24); 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 48,772 logic cells (sign-off size, buffers and ties aside), 99,875 after synthesis, 10,575 registers, at 12 carriers | met against the limit, over the estimate (specification, section Size) |
+| utilization less the keep-out | 52% at the floorplan | 51.8% of the frozen netlist, 54.5% placed | met |
+| scan groups and chains | 23 to 27% a group, chains within 5% | 24.41 to 25.30%, chains of 644 to 669 flops, 39 lockup latches | met |
+| scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks | met |
+| global-route overflow | 0 | 0 | met |
+| throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
+| testbench on the RTL and both netlists | every run passes | 11 of 11 runs on the RTL, the synthesized and the final netlist, `test=mbist` included | met |
+| bench over seeds 1 to 32 | every run passes | 352 of 352 (`runs/seeds_first.rst`, run seeds1) | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | met |
+| forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 53 epochs | met |
+
+Runs are described in `runs/README.rst`; run c2 in `runs/closure_c2.rst`,
+its worst paths in `runs/worst_paths.rst`, its clock trees as measured on run
+rel in `runs/clock_trees.rst`, and the wire model in `runs/rc_calibration.rst`.
 
 MBIST passing on the final netlist is judged by the sign-off's gate-level runs
 of `test=mbist` (gatesim), not by a script of the project's own.
