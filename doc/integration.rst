@@ -518,9 +518,15 @@ final database. ``make check_handoff`` reads them back.
 The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
-corners. The check will be rerun on the views of run ``c2``. On the views of
-run ``rel`` every port agreed within the check's 15 ps, the worst by 13.3 ps
-(hold of ``loc_ul_tready`` at the slow corner).
+corners. On the views of run ``c2`` the abstract, the pin plan and the fast
+corner agree, the fast corner within 4.2 ps. At the slow corner the output
+hold of 40 func ports (``loc_dl_tdata`` and others) and 8 scan outputs reads
+up to 17.6 ps more slack through the views than in the block, over the
+check's 15 ps, so the check fails there. A Liberty arc carries one
+clock-to-output table, so the view cannot hold the block's earliest and
+latest paths apart, and the views are optimistic by that much for output hold
+at the slow corner, where the block has more than 2.4 ns of hold slack. On
+run ``rel`` the worst difference was 13.3 ps.
 
 Not checked
 -----------
@@ -528,15 +534,15 @@ Not checked
 - The figures are those of run ``c2`` unless they name run ``rel``. Its
   sign-off found no slack or electrical miss in either variant: the worst
   setup slack is +0.199 ns (func, slow corner), and the worst hold slack
-  +0.056 ns in func and +0.037 ns in shift (fast corner). Its DRC was still
-  running when these notes were written.
+  +0.056 ns in func and +0.037 ns in shift (fast corner). Both variants
+  gave SIGNOFF PASS, with DRC and LVS clean.
 - The func currents and drops come from the first sign-off of run ``c2``, on
   the same database, because the func IR analysis of the second sign-off had
   not finished when these notes were written. For shift the two sign-offs
   give the same IR results.
-- The hand-off views of run ``c2`` have not yet been made or read back. The
-  port check's agreement, the ideal-clock error, the views' early and late
-  clock to output and the cost of the derate are those of run ``rel``.
+- The ideal-clock error, the views' early and late clock to output and the
+  cost of the derate are those of run ``rel`` and were not measured again on
+  run ``c2``.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
 - The port check compares the views at an output load of 1 fF. The slope of

@@ -17,7 +17,7 @@ set corners {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
 }
 lassign [dict get $corners $corner] cells suffix parasitics
-set spef $::env(HANDOFF_PARASITICS)/$parasitics.spef
+set spef [file normalize $::env(HANDOFF_PARASITICS)/$parasitics.spef]
 read_liberty $platform/lib/$cells.lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$suffix.lib

@@ -17,13 +17,17 @@ The routed database of run c2 is signed off: `signoff` gave SIGNOFF PASS in
 both variants (func with `test=workload`, shift with `test=shift_random`),
 with every check passed, DRC and LVS included. The database was built by
 `make signoff` from a clean checkout of commit e9f700a (flow, ECO stage, GDS
-and the project's own checks, all 15 of which passed). That command's own
+and 15 steps of the project's own checks, all passed; its two hand-off steps
+need a finished sign-off report and were run afterwards). That command's own
 sign-off failed only on five rows that `signoff/pending` still held for an
 earlier run, which nothing failed under any more; the rows were removed and
 both variants were signed off again on the same database at commit 8be2197
 (`runs/closure_c2.rst`). The ECO stage has gained a setup sizing step since
 then, so one more `make signoff` from a clean checkout of the current commit
-is still to be run, and release 1.0 waits for it. `signoff/pending` is empty.
+is still to be run, and release 1.0 waits for it. `signoff/pending` holds one
+miss of the project's own hand-off check (`handoff_views`): at the slow corner
+the Liberty views read the output hold of 48 ports up to 17.6 ps more
+optimistic than the block, against its tolerance of 15 ps.
 The table gives each target against the sign-off of run c2.
 
 | target | limit | measured (run c2 unless named) | state |
@@ -40,6 +44,7 @@ The table gives each target against the sign-off of run c2.
 | cells | about 31,000 (`NUM_CARRIERS` 12 to 24); 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 48,772 logic cells (sign-off size, buffers and ties aside), 99,875 after synthesis, 10,575 registers, at 12 carriers | met against the limit, over the estimate (specification, section Size) |
 | utilization less the keep-out | 52% at the floorplan | 51.8% of the frozen netlist, 54.5% placed | met |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.41 to 25.30%, chains of 644 to 669 flops, 39 lockup latches | met |
+| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | LEF and fast corner pass (4.2 ps); slow corner output hold up to 17.6 ps off on 48 ports | open (`handoff_views`) |
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks | met |
 | global-route overflow | 0 | 0 | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
