@@ -131,9 +131,9 @@ handoff:
 	cat $(handoff_dir)/work/shift_*/tst_se.tsv > $(handoff_dir)/scan/tst_se_delay.tsv
 	for corner in slow typ fast; do \
 	  $(PYTHON_EXE) flow/handoff_lib.py $(handoff_dir)/work/func_$$corner/model.lib $(handoff_dir)/lib/adm_func_$$corner.lib \
-	    || exit 1; \
+	    $(handoff_dir)/lib/adm_func_$${corner}_early.lib --early $(handoff_dir)/work/func_$$corner/early.tsv || exit 1; \
 	  $(PYTHON_EXE) flow/handoff_lib.py $(handoff_dir)/work/shift_$$corner/model.lib $(handoff_dir)/lib/adm_shift_$$corner.lib \
-	    $(handoff_dir)/work/shift_$$corner/scan_arcs.tsv || exit 1; \
+	    $(handoff_dir)/lib/adm_shift_$${corner}_early.lib --scan $(handoff_dir)/work/shift_$$corner/scan_arcs.tsv || exit 1; \
 	done
 	$(PYTHON_EXE) flow/handoff_ir.py $(handoff_dir)/adm.lef $(handoff_dir)/ir func=$(HANDOFF_SIGNOFF) shift=$(HANDOFF_SIGNOFF_SHIFT)
 	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF)/ir $(handoff_dir)/ir/func 1.2 24.0 600

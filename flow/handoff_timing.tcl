@@ -64,7 +64,55 @@ if { $mode == "capture" } {
   exit
 }
 write_timing_model -library_name adm_$name -cell_name adm $out/work/$name/model.lib
+
+# The arrival of a port's earliest and latest path, at each load of the probe.
+# A Liberty arc holds one clock-to-output table, and write_timing_model fills it
+# from the latest path. The earliest comes sooner on the same cells, since the
+# late and the early analysis carry different slews out of the clock muxes
+# (0.112 against 0.079 ns at the slow corner on run c2, 17 ps of arrival), so a
+# view's hold at the top would be optimistic. Each view therefore comes with an early library of
+# the same cell (flow/handoff_lib.py), for a timer's minimum analysis.
+proc port_arrivals { path_delay clock port edge } {
+  set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -unconstrained -path_delay $path_delay]
+  if { $paths == {} } {
+    return {}
+  }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+proc early_probe { spef mode load } {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_spef $spef
+  read_sdc constraints/$mode.sdc
+  set_clock_latency -source 0 [all_clocks]
+  # write_timing_model leaves the on-chip derate out, and so do the early arcs
+  foreach delay {-cell_delay -net_delay} {
+    set_timing_derate -early $delay 1.0
+    set_timing_derate -late $delay 1.0
+  }
+  set_load $load [all_outputs]
+}
+set probe_loads {0.00000 0.00100 0.02340 0.06480 0.18000 0.30000}
 if { $mode == "func" } {
+  set early [open $out/work/$name/early.tsv w]
+  foreach load $probe_loads {
+    early_probe $spef $mode $load
+    foreach port [all_outputs] {
+      foreach clock [all_clocks] {
+        set row [list [get_full_name $port] [get_full_name $clock] $load]
+        foreach edge {rise fall} {
+          foreach path_delay {max min} {
+            lappend row [port_arrivals $path_delay [get_full_name $clock] $port $edge]
+          }
+          lappend row [get_property $port slew_max_$edge] [get_property $port slew_min_$edge]
+        }
+        if { [lsearch -exact $row {}] < 0 } {
+          puts $early [join $row \t]
+        }
+      }
+    }
+  }
+  close $early
   exit
 }
 
@@ -131,6 +179,11 @@ foreach load $loads {
     foreach edge {rise fall} {
       lappend row [format %.5f [expr { $period - [get_property [find_timing_paths -${edge}_to $port -path_delay max] slack] }]]
       lappend row [format %.5f [get_property $port slew_max_$edge]]
+    }
+    # the earliest clock to output and its slew, for the early library
+    foreach edge {rise fall} {
+      lappend row [format %.5f [get_property [find_timing_paths -${edge}_to $port -path_delay min] slack]]
+      lappend row [format %.5f [get_property $port slew_min_$edge]]
     }
     puts $arcs [join $row \t]
   }

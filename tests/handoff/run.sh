@@ -10,10 +10,10 @@ views=${1:-build/handoff}
 odb=${2:-build/flow/results/ihp-sg13g2/adm/${FLOW_VARIANT:-rel}/6_final.odb}
 out=${HANDOFF_CHECK_DIR:-build/handoff_check}
 python=${PYTHON_EXE:-python3}
-# Port slacks of the views must agree with the block's own within 15 ps. A view
-# has one delay table an arc, and the block's earliest clock to output runs up to
-# 13 ps ahead of its latest at the slow corner, which the views' hold does not
-# show. A driving cell left in the SDC moves every arc by about 25 ps.
+# Port slacks of the views must agree with the block's own within 15 ps: the
+# late view's setup and the early view's hold. A late view taken for hold as
+# well reads up to 17.6 ps optimistic at the slow corner (run c2), and a driving
+# cell left in the SDC moves every arc by about 25 ps.
 tolerance=0.015
 
 passed=0
@@ -26,7 +26,8 @@ rm -rf "$out"
 mkdir -p "$out"
 missing=0
 for file in "$odb" "$views/adm.lef" "$views/adm.v" "$views/lib/adm_func_slow.lib" "$views/lib/adm_func_fast.lib" \
-    "$views/lib/adm_shift_slow.lib" "$views/lib/adm_shift_fast.lib" \
+    "$views/lib/adm_shift_slow.lib" "$views/lib/adm_shift_fast.lib" "$views/lib/adm_func_slow_early.lib" \
+    "$views/lib/adm_func_fast_early.lib" "$views/lib/adm_shift_slow_early.lib" "$views/lib/adm_shift_fast_early.lib" \
     "$views/spef/adm_slow_1p08V_125C.spef" "$views/spef/adm_fast_1p32V_m40C.spef"; do
   [ -f "$file" ] || { echo "FAIL: $file is missing"; missing=1; }
 done
@@ -53,7 +54,8 @@ for mode in func shift; do
   done
   wait
   for corner in slow fast; do
-    CHECK_LEF=$views/adm.lef CHECK_LIB=$views/lib/adm_${mode}_$corner.lib CHECK_WRAPPER=$out/wrapper.v \
+    CHECK_LEF=$views/adm.lef CHECK_LIB=$views/lib/adm_${mode}_$corner.lib \
+      CHECK_LIB_EARLY=$views/lib/adm_${mode}_${corner}_early.lib CHECK_WRAPPER=$out/wrapper.v \
       CHECK_MODE=$mode CHECK_OUT=$out/wrapper_${mode}_$corner.tsv \
       openroad -no_init -exit tests/handoff/wrapper_ports.tcl > "$out/wrapper_${mode}_$corner.log" 2>&1
     if [ -s "$out/block_${mode}_$corner.tsv" ] && [ -s "$out/wrapper_${mode}_$corner.tsv" ]; then
