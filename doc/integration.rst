@@ -311,11 +311,17 @@ more. On the views of run ``rel``, ``up_rx_data[0]`` then read 0.96 ns too
 little setup slack at the slow corner. This was not measured again on run
 ``c2``.
 
-A view holds one delay table for each arc, so the earliest and the latest
-clock to output are the same in it. In the block of run ``rel`` the earliest
-ran up to 13 ps ahead of the latest at the slow corner (5 ps at the fast
-corner), and hold at the outputs read that much better from the views. This
-was not measured again on run ``c2``.
+A Liberty arc holds one clock-to-output table. The block's earliest clock to
+output comes sooner than its latest on the same cells, because the late and
+the early analysis carry different slews out of the clock muxes: 17.3 ps on
+``loc_dl_tdata[15]`` at the slow corner of run ``c2``, 4 ps at the fast
+corner. Each view therefore comes as a pair of libraries of the same cell:
+``adm_<mode>_<corner>.lib`` with the latest clock to output, for the maximum
+(setup) analysis, and ``adm_<mode>_<corner>_early.lib`` with the earliest, for
+the minimum (hold) analysis. In OpenSTA they are read with ``read_liberty
+-max`` and ``read_liberty -min``. Setup and hold constraints at the inputs are
+the same in both. Read alone, the late library gives output hold up to 17.6 ps
+too much slack at the slow corner.
 
 The views are nominal and carry no on-chip derate. The sign-off's 5% derate
 cost ``up_rx_data[0]`` 0.13 ns of setup slack at the slow corner of run
@@ -501,9 +507,11 @@ final database. ``make check_handoff`` reads them back.
    * - ``adm.v``
      - final netlist with scan
    * - ``lib/adm_func_{slow,typ,fast}.lib``
-     - func mode at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C
-   * - ``lib/adm_shift_{slow,typ,fast}.lib``
-     - shift mode, scan port arcs
+     - func mode at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, latest clock to output (maximum library)
+   * - ``lib/adm_func_{slow,typ,fast}_early.lib``
+     - the same with the earliest clock to output (minimum library)
+   * - ``lib/adm_shift_{slow,typ,fast}.lib``, ``lib/adm_shift_{slow,typ,fast}_early.lib``
+     - shift mode, scan port arcs, latest and earliest
    * - ``spef/adm_<corner>.spef``
      - the sign-off's parasitics of each corner
    * - ``sdc/adm_<mode>_<corner>.sdc``
@@ -518,15 +526,12 @@ final database. ``make check_handoff`` reads them back.
 The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
-corners. On the views of run ``c2`` the abstract, the pin plan and the fast
-corner agree, the fast corner within 4.2 ps. At the slow corner the output
-hold of 40 func ports (``loc_dl_tdata`` and others) and 8 scan outputs reads
-up to 17.6 ps more slack through the views than in the block, over the
-check's 15 ps, so the check fails there. A Liberty arc carries one
-clock-to-output table, so the view cannot hold the block's earliest and
-latest paths apart, and the views are optimistic by that much for output hold
-at the slow corner, where the block has more than 2.4 ns of hold slack. On
-run ``rel`` the worst difference was 13.3 ps.
+corners, the late library for setup and the early one for hold. On the views
+of run ``c2``, rebuilt at commit 77ef9f5, all 1,802 abstract checks pass and
+every port agrees within 0.3 ps (func slow corner; 0.2 ps at the fast corner,
+0.1 ps for the scan ports), against the check's 15 ps. With the late library
+read for hold as well, the slow corner read up to 17.6 ps too much output
+hold slack on 40 func ports and 8 scan outputs.
 
 Not checked
 -----------
@@ -540,9 +545,8 @@ Not checked
   the same database, because the func IR analysis of the second sign-off had
   not finished when these notes were written. For shift the two sign-offs
   give the same IR results.
-- The ideal-clock error, the views' early and late clock to output and the
-  cost of the derate are those of run ``rel`` and were not measured again on
-  run ``c2``.
+- The ideal-clock error and the cost of the derate are those of run ``rel``
+  and were not measured again on run ``c2``.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
 - The port check compares the views at an output load of 1 fF. The slope of
