@@ -8,20 +8,19 @@ functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
 Every measured figure here names the run that made it. Most come from run
-``c2`` (the committed flow with its ECO stage, on the frozen RTL) and from the
-sign-off of that run in both variants. The few that still come from the
-earlier run ``rel`` say so. The views are made again from the final run by
-``make handoff``, and the figures must then be taken from it.
+``c3`` (the committed flow with its ECO stage, on the frozen RTL) and from the
+sign-off of that run in both variants. The views are made again from the
+final database by ``make handoff``.
 
 Outline and keep-out
 --------------------
 
 The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
-``c2`` database. The origin is the southwest corner and the block is placed
+``c3`` database. The origin is the southwest corner and the block is placed
 unrotated.
 
 The keep-out at the northeast corner is a quarter of the width by a third of
-the height, snapped to the site and row grid: in run ``c2`` it runs from
+the height, snapped to the site and row grid: in run ``c3`` it runs from
 (1,798.08, 1,141.56) to the northeast corner, 599.52 by 570.78 um. The block
 has no cells, routing or supply shapes there on any layer, and the abstract
 has no obstruction there. It is reserved for the chip's jitter-cleaning PLL,
@@ -37,7 +36,7 @@ Pins
 Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
 pins are spread over the middle of their stretch of edge.
 
-.. list-table:: Signal pins of run c2
+.. list-table:: Signal pins of run c3
    :header-rows: 1
 
    * - edge
@@ -88,10 +87,10 @@ three on the north edge west of the keep-out and two on the south edge. Each
 via array on every tap. The block has no other supply pin and no ring.
 
 The currents are those of the static IR analysis of the sign-off of run
-``c2``: the func variant runs ``test=workload`` (112 mW) and the shift variant
+``c3``: the func variant runs ``test=workload`` (112 mW) and the shift variant
 ``test=shift_random`` (52.4 mW), at the typical corner and 1.2 V.
 
-.. list-table:: Supply taps and their currents, run c2
+.. list-table:: Supply taps and their currents, run c3
    :header-rows: 1
 
    * - rail
@@ -154,7 +153,7 @@ The chip's static IR budget is 2% of the supply (24 mV). With every tap held
 at its nominal voltage, the block's own worst drop is the share of that budget
 that it takes, and the chip's grid and package must stay within the rest.
 
-.. list-table:: Worst static drop inside the block, run c2
+.. list-table:: Worst static drop inside the block, run c3
    :header-rows: 1
 
    * - workload
@@ -185,7 +184,7 @@ that it takes, and the chip's grid and package must stay within the rest.
 
 The specification limits the block's drop to 1.6% at the workload's power,
 so that it stays within the 2% at 1.25 times that power. The worst drop of run
-``c2`` (0.95% on ``VSS``) becomes 1.19% at 1.25 times the power, 60% of the
+``c3`` (0.95% on ``VSS``) becomes 1.19% at 1.25 times the power, 60% of the
 budget, which leaves 0.81% (9.7 mV) for the chip's grid and package.
 
 Clocks and port budgets
@@ -271,7 +270,7 @@ from the port to the first register or from the last register to the port,
 clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
 ``tst_mode`` and ``tst_se`` are static in every mode.
 
-.. list-table:: Clock arrival at the reference register of each budget, run c2 (ns)
+.. list-table:: Clock arrival at the reference register of each budget, run c3 (ns)
    :header-rows: 1
 
    * - clock
@@ -288,14 +287,14 @@ clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
      - 0.48 to 0.54
    * - ``clk_dn``
      - 1.19 to 1.32
-     - 0.78 to 0.86
+     - 0.77 to 0.86
      - 0.54 to 0.60
 
 The constraints take as reference the register whose arrival lies nearest
 the mean of the clock's registers, and each figure gives its early and late
 arrival. The port constraints of the hand-off add them to the budgets, so the
 chip's clock tree must allow for them. In the test modes the shift clocks
-of run ``c2`` arrive 2.3 to 3.4 ns after their ``clk_tst`` edge at the slow
+of run ``c3`` arrive 2.3 to 3.4 ns after their ``clk_tst`` edge at the slow
 corner, the divider included.
 
 Timing views
@@ -307,25 +306,24 @@ driving cell and the port load. Every arc counts from the clock at the
 block's port and contains the block's own clock tree. The chip must therefore
 be timed with propagated clocks. With ideal clocks OpenSTA subtracts the
 views' clock tree path (``min_clock_tree_path``, ``max_clock_tree_path``) once
-more. On the views of run ``rel``, ``up_rx_data[0]`` then read 0.96 ns too
-little setup slack at the slow corner. This was not measured again on run
-``c2``.
+more. On the views of run ``c3``, ``up_rx_data[0]`` then read 1.03 ns too
+little setup slack at the slow corner (14.03 against 15.06 ns).
 
 A Liberty arc holds one clock-to-output table. The block's earliest clock to
 output comes sooner than its latest on the same cells, because the late and
-the early analysis carry different slews out of the clock muxes: 17.3 ps on
-``loc_dl_tdata[15]`` at the slow corner of run ``c2``, 4 ps at the fast
+the early analysis carry different slews out of the clock muxes: up to 18.1 ps
+at the slow corner of run ``c3`` (``loc_dl_tdata[15]``), 4.3 ps at the fast
 corner. Each view therefore comes as a pair of libraries of the same cell:
 ``adm_<mode>_<corner>.lib`` with the latest clock to output, for the maximum
 (setup) analysis, and ``adm_<mode>_<corner>_early.lib`` with the earliest, for
 the minimum (hold) analysis. In OpenSTA they are read with ``read_liberty
 -max`` and ``read_liberty -min``. Setup and hold constraints at the inputs are
-the same in both. Read alone, the late library gives output hold up to 17.6 ps
+the same in both. Read alone, the late library gives output hold that much
 too much slack at the slow corner.
 
 The views are nominal and carry no on-chip derate. The sign-off's 5% derate
-cost ``up_rx_data[0]`` 0.13 ns of setup slack at the slow corner of run
-``rel`` (not measured again on run ``c2``), so the chip must time the ports
+cost ``up_rx_data[0]`` 0.16 ns of setup slack at the slow corner of run
+``c3`` (14.91 against 15.06 ns), so the chip must time the ports
 with its own derate or a margin.
 
 The func views cover every port in functional mode. The shift views hold the
@@ -373,10 +371,10 @@ Scan
 ----
 
 The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
-4g+3 form group g and shift on ``shift_clk{g}``. Run ``c2`` has 10,567 scan
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``c3`` has 10,567 scan
 flops and 39 lockup latches.
 
-.. list-table:: Chains of run c2
+.. list-table:: Chains of run c3
    :header-rows: 1
 
    * - group
@@ -407,13 +405,13 @@ order, both as JSON and as a DEF ``SCANCHAINS`` section.
 
 The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
 is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
-into every chain, so a load of the longest chain of run ``c2`` takes 669
+into every chain, so a load of the longest chain of run ``c3`` takes 669
 divider cycles (26.8 us at 100 MHz). The divider state is output on
 ``tst_phase``.
 
 To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
 sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
-``tst_se`` net plus 10 ns before the next edge. In run ``c2`` that delay is
+``tst_se`` net plus 10 ns before the next edge. In run ``c3`` that delay is
 5.32 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
 at least 15.4 ns. One divider cycle then gives each group its capture
 edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
@@ -527,26 +525,24 @@ The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
 corners, the late library for setup and the early one for hold. On the views
-of run ``c2``, rebuilt at commit 77ef9f5, all 1,802 abstract checks pass and
-every port agrees within 0.3 ps (func slow corner; 0.2 ps at the fast corner,
-0.1 ps for the scan ports), against the check's 15 ps. With the late library
-read for hold as well, the slow corner read up to 17.6 ps too much output
-hold slack on 40 func ports and 8 scan outputs.
+of run ``c3`` all 1,802 abstract checks pass and every port agrees within
+0.3 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
+ports), against the check's 15 ps. With the late library read for hold as
+well, as the views of run ``c2`` had to be, the slow corner read up to 17.6
+ps too much output hold slack on 40 func ports and 8 scan outputs.
 
 Not checked
 -----------
 
-- The figures are those of run ``c2`` unless they name run ``rel``. Its
-  sign-off found no slack or electrical miss in either variant: the worst
-  setup slack is +0.199 ns (func, slow corner), and the worst hold slack
-  +0.056 ns in func and +0.037 ns in shift (fast corner). Both variants
-  gave SIGNOFF PASS, with DRC and LVS clean.
-- The func currents and drops come from the first sign-off of run ``c2``, on
-  the same database, because the func IR analysis of the second sign-off had
-  not finished when these notes were written. For shift the two sign-offs
-  give the same IR results.
-- The ideal-clock error and the cost of the derate are those of run ``rel``
-  and were not measured again on run ``c2``.
+- The figures are those of run ``c3``: ``make signoff`` from a clean checkout
+  of commit 77ef9f5. Its sign-off found no slack or electrical miss in
+  either variant: the worst setup slack is +0.186 ns (func, slow corner),
+  and the worst hold slack +0.056 ns in func and +0.039 ns in shift and
+  capture (fast corner). Both variants gave SIGNOFF PASS, with DRC and LVS
+  clean.
+- The ideal-clock error and the cost of the derate were measured on one
+  port, ``up_rx_data[0]``, with the views in a wrapper and the block with
+  the sign-off's parasitics, not on every port.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
 - The port check compares the views at an output load of 1 fF. The slope of
