@@ -150,6 +150,16 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; DRC and LVS in closure_c2.rst
      - 1,241,057
      - closure_c2.rst, worst_paths.rst
+   * - ``c3``
+     - 6422b8b; ``make signoff`` from a clean checkout of 77ef9f5 (ECO setup sizing, late and early hand-off libraries)
+     - GDS, whole sign-off in both variants, own checks, hand-off
+     - +0.186 (func); +0.483 in shift and capture
+     - 0
+     - +0.039 (shift, fast)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in closure_c3.rst
+     - 1,241,057
+     - closure_c3.rst, worst_paths.rst
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

@@ -1,6 +1,70 @@
 Worst paths
 ===========
 
+Run c3
+------
+
+The worst paths of each mode in the sign-off of run c3 (``make signoff`` from
+a clean checkout of 77ef9f5; func variant, the sign-off's own reports, which
+list up to five paths a path group). Slack is in ns, the group is the
+capturing clock. Capture mode times the same paths as shift mode and reads
+the same figures. The paths are those of run c2, within 30 ps: the ECO
+stage's setup sizing, new since c2, found no path under its 0.1 ns margin
+(worst 0.21 ns on the ECO stage's own estimate) and sized nothing. The
+worst functional setup path keeps 0.186 ns, 2.1% of the period.
+
+func mode, setup at the slow corner::
+
+   +0.186  clk_core   u_dl_remap.copy_data[6]$_DFF_PN0_ -> u_dl_remap.store_addr[7]$_DFF_PN0_
+   +0.355  clk_core   u_cfg.u_regs.ul_offset_q[1]$_DFF_PN0_ -> u_tul1.u_macro
+   +0.357  clk_core   u_cfg.u_regs.ul_offset_q[1]$_DFF_PN0_ -> u_tul1.u_macro
+   +0.386  clk_core   u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[9].u_carrier_state.drain_pending$_DFFE_PN0P_
+   +0.430  clk_core   loc_dl_tready -> u_loc_dl.queue1[1]$_DFFE_PN0P_
+   +2.857  asynchronous u_clk_rst.func_run_q$_DFF_PN0_ -> u_dl_remap.store_data[27]$_DFF_PN0_
+   +2.857  asynchronous u_clk_rst.func_run_q$_DFF_PN0_ -> u_dl_remap.carrier_data[24]$_DFF_PN0_
+   +2.857  asynchronous u_clk_rst.func_run_q$_DFF_PN0_ -> u_dl_remap.store_data[24]$_DFF_PN0_
+   +2.857  asynchronous u_clk_rst.func_run_q$_DFF_PN0_ -> u_dl_remap.store_data[28]$_DFF_PN0_
+   +2.857  asynchronous u_clk_rst.func_run_q$_DFF_PN0_ -> u_dl_remap.store_data[23]$_DFF_PN0_
+
+func mode, hold at the fast corner::
+
+   +0.056  clk_core   u_dn_framer.wr_wait_data_q[0]$_DFFE_PN0P_ -> u_cwu.u_macro
+   +0.063  clk_core   u_ul_remap.head1_word[21]$_DFFE_PN0P_ -> u_ulr1.u_macro
+   +0.068  clk_core   u_dn_framer.wr_wait_data_q[3]$_DFFE_PN0P_ -> u_cwu.u_macro
+   +0.069  clk_core   u_dl_remap.copy_data[1]$_DFF_PN0_ -> u_tdl0.u_macro
+   +0.077  clk_core   u_ul_remap.head1_word[5]$_DFFE_PN0P_ -> u_ulr1.u_macro
+   +0.111  clk_up     u_up_tx_fifo.data_q[24]$_DFF_PN0_ -> up_tx_data[24]
+   +0.113  clk_up     u_up_tx_fifo.data_q[13]$_DFF_PN0_ -> up_tx_data[13]
+   +0.114  clk_up     u_up_tx_fifo.data_q[25]$_DFF_PN0_ -> up_tx_data[25]
+   +0.114  clk_up     u_up_tx_fifo.data_q[10]$_DFF_PN0_ -> up_tx_data[10]
+   +0.116  clk_up     u_up_tx_fifo.data_q[9]$_DFF_PN0_ -> up_tx_data[9]
+
+shift mode, setup at the slow corner::
+
+   +0.483  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[5].u_carrier_state.drain_pending$_DFFE_PN0P_
+   +0.718  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[4].u_carrier_state.drain_count[4]$_DFFE_PN0P_
+   +0.778  shift_clk2 u_dl_remap.copy_data[6]$_DFF_PN0_ -> car[5].u_carrier_state.drain_count[9]$_DFFE_PN0P_
+   +0.789  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[4].u_carrier_state.drop_count[4]$_DFF_PN0_
+   +0.803  shift_clk2 u_dl_remap.carrier_id[0]$_DFF_PN0_ -> car[4].u_carrier_state.drain_pending$_DFFE_PN0P_
+   +0.946  path       up_rx_data[28] -> u_up_rx_fifo.g_row[4].word_q[28]$_DFFE_PN0P_
+   +0.954  path       up_rx_data[28] -> u_up_rx_fifo.g_row[5].word_q[28]$_DFFE_PN0P_
+   +0.957  path       up_rx_data[28] -> u_up_rx_fifo.g_row[6].word_q[28]$_DFFE_PN0P_
+   +0.960  path       up_rx_data[28] -> u_up_rx_fifo.g_row[2].word_q[28]$_DFFE_PN0P_
+   +0.961  path       up_rx_data[28] -> u_up_rx_fifo.g_row[3].word_q[28]$_DFFE_PN0P_
+
+shift mode, hold at the fast corner::
+
+   +0.039  shift_clk3 tst_si[12] -> u_ulr0.dout[11]$_DFF_PN0_
+   +0.078  shift_clk1 tst_si[6] -> u_dl_remap.valid0[17]$_DFF_PN0_
+   +0.088  shift_clk0 u_cfg.u_forward.data_q[89]$_DFF_PN0_ -> u_cfg.u_rx_up.store[0].store_q[9]$_DFF_PN0_
+   +0.090  shift_clk2 tst_si[8] -> u_up_tx_fifo.g_row[15].word_q[14]$_DFFE_PN0P_
+   +0.091  shift_clk0 u_cfg.u_forward.data_q[177]$_DFF_PN0_ -> u_cfg.u_rx_up.store[8].store_q[11]$_DFF_PN0_
+   +0.094  shift_clk0 u_cfg.u_forward.data_q[161]$_DFF_PN0_ -> u_cfg.u_rx_up.store[1].store_q[11]$_DFF_PN0_
+   +0.094  shift_clk0 u_cfg.u_forward.data_q[137]$_DFF_PN0_ -> u_cfg.u_rx_up.store[11].store_q[9]$_DFF_PN0_
+   +0.094  shift_clk0 u_cfg.u_forward.data_q[25]$_DFF_PN0_ -> u_cfg.u_rx_up.store[1].store_q[9]$_DFF_PN0_
+   +0.095  shift_clk2 u_ul_remap.seen0[122]$_DFFE_PN0P_ -> u_ul_remap.seen0[89]$_DFFE_PN0P_
+   +0.099  shift_clk2 u_ul_remap.seen1[40]$_DFFE_PN0P_ -> u_ul_remap.seen1[122]$_DFFE_PN0P_
+
 Run c2
 ------
 
