@@ -126,5 +126,17 @@ the slow corner by 18.1 ps.
 Release runs
 ------------
 
-See the README: both variants were run with ``--release`` on this database
-from the project's checkout.
+Both variants were run with ``--release`` on this database from the
+project's checkout at commit 784904f, which holds the locked limits' copy to
+compare with and the record of run c3 (``signoff run signoff/adm.toml
+--release -D variant=func|shift -D flow_variant=c3 -j 7``, the final
+database linked into that checkout's build folder)::
+
+   SIGNOFF PASS adm-func: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS adm-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check passed, and the record check found all 21 figures within
+their tolerance of ``runs/signoff.csv``. A release run of over 10,000 cells
+runs the kit's main DRC rules only (590 rules, 0 violations, 16 minutes a
+variant); the 862 rules with the extra ones passed in the runs of ``make
+signoff`` above. Nothing was open: ``signoff/pending`` is empty.

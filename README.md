@@ -11,30 +11,49 @@ and repair scripts. The RTL is frozen at commit 6422b8b (specification,
 section RTL freeze): later RTL changes need a reason from a report, a review
 or a failing test.
 
-![routed layout of run c2](runs/layout_routed.png)
+![routed layout of run c3](runs/layout_routed.png)
 
-The routed database of run c2 is signed off: `signoff` gave SIGNOFF PASS in
-both variants (func with `test=workload`, shift with `test=shift_random`),
-with every check passed, DRC and LVS included. The database was built by
-`make signoff` from a clean checkout of commit e9f700a (flow, ECO stage, GDS
-and 15 steps of the project's own checks, all passed; its two hand-off steps
-need a finished sign-off report and were run afterwards). That command's own
-sign-off failed only on five rows that `signoff/pending` still held for an
-earlier run, which nothing failed under any more; the rows were removed and
-both variants were signed off again on the same database at commit 8be2197
-(`runs/closure_c2.rst`). The ECO stage has gained a setup sizing step since
-then, so one more `make signoff` from a clean checkout of the current commit
-is still to be run, and release 1.0 waits for it. `signoff/pending` holds one
-miss of the project's own hand-off check (`handoff_views`): at the slow corner
-the Liberty views read the output hold of 48 ports up to 17.6 ps more
-optimistic than the block, against its tolerance of 15 ps.
-The table gives each target against the sign-off of run c2.
+## Release 1.0
 
-| target | limit | measured (run c2 unless named) | state |
+Release 1.0 is the routed database of run c3, built and signed off by `make
+signoff` from a clean checkout of commit 77ef9f5: the flow to GDS with its
+ECO stage, both sign-off variants side by side (func with `test=workload`,
+shift with `test=shift_random`, DRC and LVS included), the project's own
+checks and the hand-off views. All 19 steps passed, and `signoff` gave
+SIGNOFF PASS on adm-func and adm-shift (`runs/closure_c3.rst`). On the same
+database, `signoff run signoff/adm.toml --release -D flow_variant=c3` gave
+SIGNOFF PASS in both variants (30 checks passed each, the lock and the
+record of `runs/signoff.csv` included; run from the project's checkout at
+commit 784904f). `signoff/pending` is empty. The commits after 77ef9f5 change only records
+and documents: `runs/signoff.csv` is the record that run c3 wrote.
+
+Closed: every target of the table below, the hand-off views and their
+read-back (`make handoff`, `make check_handoff`) and the integration notes
+(`doc/integration.rst`). Open or left as is, with the reason:
+
+- The block has 48,772 logic cells against the requirements' estimate of
+  about 31,000; the specification's section Size explains it (the four port
+  FIFOs are flop arrays). The locked limit of 62,000 is met.
+- The hand-off views are nominal: they carry no on-chip derate, and they
+  must be timed with propagated clocks (integration notes, section Timing
+  views).
+- Clock port buffers and divider output buffers would shorten the clock
+  latency by 0.2 to 0.7 ns on the shared part of the paths
+  (`runs/clock_trees.rst`); not applied, since no path misses.
+- Mutants: 3 of 30 and 4 of 20 survive the sign-off draws; the same
+  mutations are answered with a reason in `runs/mutants_second.rst`. MBIST on the final netlist is judged by the sign-off's
+  gate-level runs of `test=mbist`, not by a script of the project's own.
+- The lock check reads "not applicable" in a clean checkout that has no
+  copy of the locked limits beside it; the release runs, started from the
+  project's checkout, ran it and passed it.
+
+The table gives each target against the sign-off of run c3.
+
+| target | limit | measured (run c3 unless named) | state |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup +0.199 ns at the slow corner (2.3% of the period), typical and fast corners met | met |
-| setup in shift and capture | no miss | +0.513 ns at the slow corner | met |
-| hold in func, shift and capture | no miss at any corner | +0.056 ns func, +0.037 ns shift and capture, at the fast corner | met |
+| clock | 115 MHz (8.695 ns) | func setup +0.186 ns at the slow corner (2.1% of the period), typical and fast corners met | met |
+| setup in shift and capture | no miss | +0.483 ns at the slow corner | met |
+| hold in func, shift and capture | no miss at any corner | +0.056 ns func, +0.039 ns shift and capture, at the fast corner | met |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either variant | met |
 | hold buffers | under 10% of cell area | 529 buffers, 0.70% (`tests/hold_area.tcl`) | met |
 | static IR drop | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 0.95% func (`VSS`, 11.5 mV, `test=workload`, 112.3 mW), 0.45% shift (`VSS`, 5.4 mV, `test=shift_random`) | met |
@@ -42,9 +61,9 @@ The table gives each target against the sign-off of run c2.
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, fixed in `flow/floorplan.tcl` | met |
 | cells | about 31,000 (`NUM_CARRIERS` 12 to 24); 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 48,772 logic cells (sign-off size, buffers and ties aside), 99,875 after synthesis, 10,575 registers, at 12 carriers | met against the limit, over the estimate (specification, section Size) |
-| utilization less the keep-out | 52% at the floorplan | 51.8% of the frozen netlist, 54.5% placed | met |
+| utilization less the keep-out | 52% at the floorplan | 51.8% of the frozen netlist, 54.5% placed (run c2) | met |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.41 to 25.30%, chains of 644 to 669 flops, 39 lockup latches | met |
-| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | LEF and fast corner pass (4.2 ps); slow corner output hold up to 17.6 ps off on 48 ports | open (`handoff_views`) |
+| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.3 ps (late library for setup, early library for hold) | met |
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks | met |
 | global-route overflow | 0 | 0 | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
@@ -54,12 +73,9 @@ The table gives each target against the sign-off of run c2.
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | met |
 | forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 53 epochs | met |
 
-Runs are described in `runs/README.rst`; run c2 in `runs/closure_c2.rst`,
-its worst paths in `runs/worst_paths.rst`, its clock trees as measured on run
+Runs are described in `runs/README.rst`; run c3 in `runs/closure_c3.rst`,
+its worst paths in `runs/worst_paths.rst`, the clock trees as measured on run
 rel in `runs/clock_trees.rst`, and the wire model in `runs/rc_calibration.rst`.
-
-MBIST passing on the final netlist is judged by the sign-off's gate-level runs
-of `test=mbist` (gatesim), not by a script of the project's own.
 
 ## Using the repository
 
@@ -68,7 +84,7 @@ of `test=mbist` (gatesim), not by a script of the project's own.
 | `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
 | `make signoff` | rebuilds everything from a clean checkout to GDS (ECO stage included), runs both sign-off variants side by side with `--record`, then the project's own checks on the final database, and counts the steps (hours; outside CI) |
-| `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
+| `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, each as a late and an early library, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
 | `bash tests/clock_trees.sh ODB SPEF_DIR OUT` | insertion delay, skew, SRAM lead and delay split of every clock tree (`runs/clock_trees.rst`) |
 | `make picture PICTURE_ODB=...`, `make congestion` | layout pictures of a database (800 and 3,000 pixels wide), and the global-route usage per gcell of `5_1_grt.odb` |
 
