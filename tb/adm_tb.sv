@@ -684,10 +684,142 @@ class adm_env;
     vif.rq_tst_n = 1;
   endtask
 
+  // capture watch
+  // in capture mode every register runs on the shift clock of its scan group,
+  // so an output may move only at a clk_tst edge that raises the clock of the
+  // registers behind it (groups as in adm.v)
+  bit watching;
+  bit capture_on;
+  real capture_edge_time;
+  bit [1:0] capture_phase;
+  int group_edges[4];
+  int output_moves[5];
+  bit [4:0] moved_at_edge;
+
+  function automatic string watch_name(int i);
+    case (i)
+      0: return "tst_mbist_done/fail";
+      1: return "loc_dl";
+      2: return "dn_tx";
+      3: return "loc_ul_tready";
+      default: return "up_tx";
+    endcase
+  endfunction
+
+  function automatic int watch_group(int i);
+    case (i)
+      0: return 0;
+      1: return 1;
+      2: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // shift clock raised by a step of the divider, -1 for none, -2 for a wrong step
+  function automatic int step_group(bit [1:0] from_phase, bit [1:0] to_phase);
+    case ({from_phase, to_phase})
+      4'b0001: return 0;
+      4'b0111: return 1;
+      4'b1110: return 2;
+      4'b1000: return 3;
+      default: return from_phase == to_phase ? -1 : -2;
+    endcase
+  endfunction
+
+  function automatic void watch_move(int i);
+    if (!capture_on) return;
+    if ($realtime != capture_edge_time)
+      m.fail($sformatf("%s moves at %0.3f ns in capture mode, away from any clk_tst edge", watch_name(i), $realtime));
+    else moved_at_edge[i] = 1;
+  endfunction
+
+  task automatic capture_watch();
+    if (watching) return;
+    watching = 1;
+    capture_phase = vif.tst_phase;
+    fork
+      forever begin
+        @(posedge vif.clk_tst);
+        capture_edge_time = $realtime;
+      end
+      forever begin
+        int g;
+        @(negedge vif.clk_tst);
+        g = step_group(capture_phase, vif.tst_phase);
+        if (capture_on) begin
+          if (g == -2) m.fail($sformatf("tst_phase steps from %b to %b in capture mode", capture_phase, vif.tst_phase));
+          if (g >= 0) group_edges[g]++;
+          for (int i = 0; i < 5; i++)
+            if (moved_at_edge[i]) begin
+              output_moves[i]++;
+              if (g != watch_group(i))
+                m.fail($sformatf("%s moves at the clk_tst edge of %0.3f ns, which raises %s, not shift_clk%0d",
+                                 watch_name(i), capture_edge_time, g < 0 ? "no shift clock" : $sformatf("shift_clk%0d", g), watch_group(i)));
+            end
+        end
+        moved_at_edge = 0;
+        capture_phase = vif.tst_phase;
+      end
+      forever begin
+        @(vif.tst_mbist_done or vif.tst_mbist_fail);
+        watch_move(0);
+      end
+      forever begin
+        @(vif.loc_dl_tdata or vif.loc_dl_tdest or vif.loc_dl_tlast or vif.loc_dl_tvalid);
+        watch_move(1);
+      end
+      forever begin
+        @(vif.dn_tx_data or vif.dn_tx_k);
+        watch_move(2);
+      end
+      forever begin
+        @(vif.loc_ul_tready);
+        watch_move(3);
+      end
+      forever begin
+        @(vif.up_tx_data or vif.up_tx_k);
+        watch_move(4);
+      end
+    join_none
+  endtask
+
+  // one test clock, judged by the watch
+  task automatic tst_cycle();
+    @(negedge vif.clk_tst);
+    #(0.5);
+  endtask
+
+  // the tester stops clk_tst after a shift_clk3 edge
+  task automatic tst_clock_stop();
+    do @(negedge vif.clk_tst); while (vif.tst_phase != 2'b00);
+    vif.clk_tst_on = 0;
+    #(20.0);
+  endtask
+
+  task automatic capture_start();
+    for (int g = 0; g < 4; g++) group_edges[g] = 0;
+    for (int i = 0; i < 5; i++) output_moves[i] = 0;
+    moved_at_edge = 0;
+    capture_on = 1;
+    vif.clk_tst_on = 1;
+  endtask
+
+  localparam int READY_EDGES = 257;
+  localparam int MBIST_CYCLES = 5145;
+
   task automatic test_shift_random();
     int dir;
     bit [1:0] st;
-    vif.t_limit = 400.0e3;
+    bit [15:0] status;
+    int n;
+    int edges;
+    int moves[5];
+    real t_x;
+    adm_table dl;
+    adm_table ul;
+    int target;
+    int u_sw;
+    vif.t_limit = 1.2e6;
     vif.rq_core_n = 0;
     vif.rq_up_n = 0;
     vif.rq_dn_n = 0;
@@ -698,7 +830,8 @@ class adm_env;
     vif.rq_mbist = 0;
     vif.clk_core_on = 1;
     vif.clk_up_on = 1;
-    vif.clk_dn_on = 1;
+    // clk_dn starts well after test mode, see below
+    vif.clk_dn_on = 0;
     vif.clk_tst_on = 1;
     repeat (6) @(negedge vif.clk_tst);
     if (vif.tst_phase != 0) m.fail("tst_phase not 0 in reset");
@@ -721,17 +854,158 @@ class adm_env;
     end
     phase_follow(200, dir, 0);
     m.note($sformatf("divider runs %s", dir == 1 ? "00 10 11 01" : "00 01 11 10"));
-    @(negedge vif.clk_tst);
+
+    // capture from a test reset, the functional resets released inside test mode
+    capture_watch();
+    tst_clock_stop();
     vif.rq_se = 0;
+    vif.rq_core_n = 1;
+    vif.rq_up_n = 1;
+    vif.rq_dn_n = 1;
     #(20.0);
+    vif.rq_tst_n = 0;
+    apply();
+    #(20.0);
+    vif.rq_tst_n = 1;
+    apply();
+    #(20.0);
+    capture_start();
+
+    // the table clear after the reset takes 256 cycles of group 2, and
+    // loc_ul_tready rises on the cycle after it
+    n = 0;
+    while (!vif.loc_ul_tready && n < 4000) begin
+      tst_cycle();
+      n++;
+    end
+    if (!vif.loc_ul_tready) begin
+      m.fail("loc_ul_tready never rises in capture mode");
+      bench_end();
+    end else if (group_edges[2] != READY_EDGES)
+      m.fail($sformatf("loc_ul_tready rises at the shift_clk2 edge %0d after the test reset, %0d expected", group_edges[2], READY_EDGES));
+
+    // a session runs on shift_clk0; its compares meet registers of the other
+    // groups a quarter period apart, so tst_mbist_fail is not judged here
+    vif.rq_mbist = 1;
+    apply();
+    edges = group_edges[0];
+    n = 0;
+    while (!vif.tst_mbist_done && n < 4 * MBIST_CYCLES + 400) begin
+      tst_cycle();
+      n++;
+    end
+    if (!vif.tst_mbist_done) begin
+      m.fail("tst_mbist_done never rises in capture mode");
+      bench_end();
+    end
+    edges = group_edges[0] - edges;
+    if (edges != MBIST_CYCLES && edges != MBIST_CYCLES + 1)
+      m.fail($sformatf("MBIST session of %0d shift_clk0 cycles in capture mode, %0d expected", edges, MBIST_CYCLES));
+    vif.rq_mbist = 0;
+    apply();
+    n = 0;
+    while (vif.tst_mbist_done && n < 40) begin
+      tst_cycle();
+      n++;
+    end
+    if (vif.tst_mbist_done) m.fail("tst_mbist_done stays high after tst_mbist_start fell in capture mode");
+    n = 0;
+    while (!vif.loc_ul_tready && n < 4000) begin
+      tst_cycle();
+      n++;
+    end
+    m.note($sformatf("capture from reset: loc_ul_tready at shift_clk2 edge %0d, MBIST session of %0d shift_clk0 cycles",
+                     READY_EDGES, edges));
+
+    // back to func mode with clk_dn stopped; every reset synchronizer keeps
+    // the release that its shift clock gave it, so the core runs on and each
+    // port takes the K28.5 word that starts its stream
+    tst_clock_stop();
+    capture_on = 0;
     vif.rq_mode = 0;
-    vif.clk_tst_on = 0;
-    #(50.0);
-    power_on($urandom_range(149), 232, $urandom_range(149), 240);
+    apply();
+    t_x = $realtime;
+    m.up_u0 = $urandom_range(149) * 256;
+    m.dn_v0 = $urandom_range(149) * 256;
+    m.up_b0 = $urandom_range(4095);
+    m.dn_b0 = $urandom_range(4095);
+    m.t_up = vif.per_up;
+    m.t_dn = vif.per_dn;
+    m.t_core = vif.per_core;
+    m.loc_beta = 16.0 * vif.per_up + 3.0 * vif.per_core;
+    vif.gen_on = 1;
+    while (!m.up_started) @(posedge vif.clk_core);
+    vif.tready_low_until = t_x + 330.0 * vif.per_core;
+    m.engine_restart(t_x, t_x);
+    @(posedge vif.clk_core);
+    vif.mon_on = 1;
+
+    // the downstream stream starts 50 us later, so that its sync one
+    // hyperframe on comes before the first register read, and a sync that
+    // missed the first K28.5 word comes after it; the first clk_dn edge is
+    // delayed by 10 ns because an edge at once races the first word into the port
+    #(50.0e3 - ($realtime - t_x));
+    vif.ph_dn = 10.0;
+    vif.clk_dn_on = 1;
+    while (!m.dn_started) @(posedge vif.clk_core);
+    m.dn_restart(m.dn_time(m.dn_v0), m.dn_time(m.dn_v0));
     wait_engine();
+    if (m.eng_first != m.up_u0 + 512)
+      m.fail($sformatf("upstream TX starts %0d frames after the first K28.5 word, 512 expected", m.eng_first - m.up_u0));
+    reg_read(R_STATUS, status);
+    if (!status[1]) m.fail("downstream port not in sync one hyperframe after its first K28.5 word");
+    if (m.dn_at($realtime) < m.dn_v0 + 272 || m.dn_at($realtime) > m.dn_v0 + 496)
+      m.fail("bench: STATUS read too early or too late to tell the first downstream K28.5 word");
     reg_expect(R_ID, 16'hADD0, "identifier after test mode");
     wait_frames(40);
     if (m.dl_frames_checked < 40 || m.ul_frames_checked < 30) m.fail("too few frames after test mode");
+
+    // capture with traffic: both ports and loc_dl keep moving at their own
+    // group's edges, the downstream port only while the FIFO writes of group 3 go on
+    bring_up(4);
+    carriers(4, 64);
+    dl = sparse(dl_full(1, 14, 0, 4, 1), 4);
+    ul = sparse(ul_full(1, 1, 1, 13, 4), 4);
+    vif.lu_mode = 1;
+    load_tables(dl, ul);
+    commit(target);
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 40);
+    m.quiet_ul = 1;
+    m.quiet_dl = 1;
+    m.quiet_ldl = 1;
+    vif.lu_mode = 0;
+    vif.mon_on = 0;
+    vif.tready_low_until = 1.0e9;
+    vif.rq_mode = 1;
+    apply();
+    #(20.0);
+    capture_start();
+    repeat (800) tst_cycle();
+    moves = output_moves;
+    repeat (800) tst_cycle();
+    tst_clock_stop();
+    capture_on = 0;
+    m.note($sformatf("capture with traffic: loc_dl, dn_tx and up_tx move %0d, %0d and %0d times in the last 800 test clocks",
+                     output_moves[1] - moves[1], output_moves[2] - moves[2], output_moves[4] - moves[4]));
+    // the MBIST outputs and loc_ul_tready stay still
+    foreach (moves[i])
+      if (i != 0 && i != 3 && output_moves[i] - moves[i] < 8)
+        m.fail($sformatf("%s moves %0d times in the second half of capture with traffic", watch_name(i), output_moves[i] - moves[i]));
+
+    // a test reset, then func mode from a full reset
+    vif.rq_tst_n = 0;
+    apply();
+    #(20.0);
+    vif.rq_mode = 0;
+    apply();
+    vif.rq_tst_n = 1;
+    vif.mon_on = 1;
+    do_reset(1, 1, 1, 400.0);
+    wait_engine();
+    n = m.dl_frames_checked;
+    wait_frames(40);
+    if (m.dl_frames_checked < n + 30) m.fail("too few frames after capture with traffic");
   endtask
 
   task automatic test_mbist();
