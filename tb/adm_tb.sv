@@ -1016,6 +1016,8 @@ class adm_env;
     real t_s;
     real t_d;
     real t_f;
+    longint c_s;
+    longint c_d;
     vif.t_limit = 1.6e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(4);
@@ -1048,6 +1050,14 @@ class adm_env;
     vif.rq_mbist = 1;
     apply();
     t_s = $realtime;
+    c_s = vif.core_cycles;
+    c_d = -1;
+    fork
+      begin
+        @(posedge vif.tst_mbist_done);
+        c_d = vif.core_cycles;
+      end
+    join_none
     while (!vif.tst_mbist_done) begin
       @(posedge vif.clk_core);
       if (vif.tst_mbist_fail) m.fail("tst_mbist_fail during the session");
@@ -1058,6 +1068,10 @@ class adm_env;
     end
     t_d = $realtime;
     m.note($sformatf("MBIST session took %0.1f us", (t_d - t_s) / 1000.0));
+    // the start pin moves at a falling clk_core edge, so its synchronizer leaves no doubt
+    wait (c_d >= 0);
+    if (c_d - c_s != MBIST_CYCLES)
+      m.fail($sformatf("MBIST session of %0d clk_core cycles from the start edge to tst_mbist_done, %0d expected", c_d - c_s, MBIST_CYCLES));
     repeat (40) begin
       @(posedge vif.clk_core);
       if (!vif.tst_mbist_done) m.fail("tst_mbist_done falls while tst_mbist_start is high");
