@@ -1641,6 +1641,8 @@ class adm_env;
     bit [15:0] z[$];
     bit [15:0] v;
     int s;
+    int longest;
+    bit counting;
     vif.t_limit = 2.0e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(7);
@@ -1741,6 +1743,49 @@ class adm_env;
         reg_read(R_CARRIER_FLAGS + i, v);
         if (!v[1]) m.fail($sformatf("carrier %0d flags %h after the abandoned drain, drain_late expected", i, v[3:0]));
       end
+
+    // carrier 6 takes 160 drops in every period, first into a region of 160
+    // entries, then of 144, where the last 16 of each period overflow
+    for (int i = 0; i < 256; i++) begin
+      dl.e[i][14] = 0;
+      dl.e[i][6:2] = 0;
+    end
+    for (int f = 0; f < 16; f++)
+      for (s = 0; s < 16; s++) dl.e[s * 16 + f] = dl.e[s * 16 + f] | dl_entry(0, 1, 0, 0, s < 2 ? 1 : s < 12 ? 6 : 5);
+    reg_write1(R_CARRIER_SIZE + 6, 16'd160);
+    reg_write1(R_CARRIER_CFG + 6, {1'b1, 6'h0, 9'd96});
+    vif.dl_ready_pct = 95;
+    longest = 0;
+    counting = 1;
+    fork
+      begin
+        int run;
+        run = 0;
+        while (counting) begin
+          @(posedge vif.clk_core);
+          if (vif.loc_dl_tvalid && vif.loc_dl_tready && vif.loc_dl_tdest == 5'd6) begin
+            run++;
+            if (vif.loc_dl_tlast) begin
+              if (run > longest) longest = run;
+              run = 0;
+            end
+          end
+        end
+      end
+    join_none
+    wait_not_busy();
+    load_tables(dl, ul);
+    commit(target);
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 40);
+    reg_read(R_CARRIER_FLAGS + 6, v);
+    if (v[0]) m.fail($sformatf("carrier 6 flags %h with 160 drops into 160 entries", v[3:0]));
+    if (longest != 160) m.fail($sformatf("longest drain of carrier 6 is %0d samples, 160 expected", longest));
+    reg_write1(R_CARRIER_SIZE + 6, 16'd144);
+    wait_frames(40);
+    counting = 0;
+    reg_read(R_CARRIER_FLAGS + 6, v);
+    if (!v[0]) m.fail($sformatf("carrier 6 flags %h with 160 drops into 144 entries, drop_overflow expected", v[3:0]));
   endtask
 
   task automatic test_stale();
