@@ -297,3 +297,5 @@ Where requests meet
      - the even upstream slot is sent
    * - register write and a read of it in one packet sequence
      - packets are applied in arrival order
+   * - word written to a full port FIFO
+     - the word is lost; the deframers and TX ports recover as the specification gives under Full FIFOs
