@@ -94,7 +94,8 @@
    "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
    "+test=relock +seed=9 +verilator+seed+9",
    "+test=carriers",
-   "+test=stale"
+   "+test=stale",
+   "+test=slip"
   ],
   "timescale": "1ns/1ps"
  },

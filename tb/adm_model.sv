@@ -715,20 +715,20 @@ package adm_model_pkg;
 
     function int up_at(real t);
       if (!up_started) return -NEVER;
-      return up_u0 + int'($floor((t - up_tstart) / (16.0 * t_up)));
+      return up_u0 + int'($floor((t - up_held(t) - up_tstart) / (16.0 * t_up)));
     endfunction
 
     function int dn_at(real t);
       if (!dn_started) return -NEVER;
-      return dn_v0 + int'($floor((t - dn_tstart) / (8.0 * t_dn)));
+      return dn_v0 + int'($floor((t - dn_held(t) - dn_tstart) / (8.0 * t_dn)));
     endfunction
 
     function real up_time(int u);
-      return up_tstart + real'(u - up_u0) * 16.0 * t_up;
+      return up_after_holds(up_tstart + real'(u - up_u0) * 16.0 * t_up);
     endfunction
 
     function real dn_time(int v);
-      return dn_tstart + real'(v - dn_v0) * 8.0 * t_dn;
+      return dn_after_holds(dn_tstart + real'(v - dn_v0) * 8.0 * t_dn);
     endfunction
 
     // first frame at or after time t with X = 0
@@ -1935,6 +1935,11 @@ package adm_model_pkg;
     function void ul_word(bit [31:0] d, bit [3:0] k, real t);
       bit sync;
       sync = d == UP_SYNC && k == 4'b1000;
+      if (ul_late_on && sync) ul_late(t);
+      if (ul_wait_on) begin
+        ul_wait_word(d, k, t);
+        if (ul_wait_on) return;
+      end
       if (ulm_state == 0) begin
         if (!sync) begin
           if (ul_zero_check && !quiet_ul && (d != 0 || k != 0))
@@ -2253,6 +2258,9 @@ package adm_model_pkg;
 
     function void dl_word(bit [31:0] d, bit [3:0] k, real t);
       bit sync;
+      dl_words++;
+      if (dl_words == dl_cut_at) dl_cut();
+      if (dl_restart_on && dlm_state == 0 && d[31:16] == DN_SYNC && k == 4'b1000) dl_restarted(t);
       sync = d[31:16] == DN_SYNC && k == 4'b1000;
       if (dlm_state == 0) begin
         if (!sync) begin
@@ -2544,6 +2552,239 @@ package adm_model_pkg;
       tp_drop_req.delete();
       tp_drop_ok.delete();
       tp_ul_ok.delete();
+    endfunction
+
+    // clock holds and FIFO slips
+
+    // a held clock: its edges after hold_t[i] come hold_d[i] later
+    real up_hold_t[$];
+    real up_hold_d[$];
+    real dn_hold_t[$];
+    real dn_hold_d[$];
+    int dl_words;
+    int dl_cut_at;
+    int dl_part_checked;
+
+    function real up_after_holds(real t);
+      foreach (up_hold_t[i]) if (t > up_hold_t[i]) t += up_hold_d[i];
+      return t;
+    endfunction
+
+    function real dn_after_holds(real t);
+      foreach (dn_hold_t[i]) if (t > dn_hold_t[i]) t += dn_hold_d[i];
+      return t;
+    endfunction
+
+    function real up_held(real t);
+      real h;
+      h = 0.0;
+      foreach (up_hold_t[i])
+        if (t >= up_hold_t[i] + up_hold_d[i]) h += up_hold_d[i];
+        else if (t > up_hold_t[i]) h += t - up_hold_t[i];
+      return h;
+    endfunction
+
+    function real dn_held(real t);
+      real h;
+      h = 0.0;
+      foreach (dn_hold_t[i])
+        if (t >= dn_hold_t[i] + dn_hold_d[i]) h += dn_hold_d[i];
+        else if (t > dn_hold_t[i]) h += t - dn_hold_t[i];
+      return h;
+    endfunction
+
+    // a port clock held for whole frames from t; the other port's frames then
+    // meet other core frames, so the downstream read mapping moves by the same count
+    function void port_hold(bit up, real t, real d);
+      int n;
+      n = up ? int'(d / (16.0 * t_up)) : int'(d / (8.0 * t_dn));
+      if (up) begin
+        up_hold_t.push_back(t);
+        up_hold_d.push_back(d);
+        dmap_k += n;
+      end else begin
+        dn_hold_t.push_back(t);
+        dn_hold_d.push_back(d);
+        dmap_k -= n;
+      end
+      note($sformatf("clk_%0s held for %0.3f ns (%0d frames)", up ? "up" : "dn", d, n));
+    endfunction
+
+    // downstream TX slip: the port half sends the n words it holds, which end the
+    // stream, and then zeros until the core writes the K28.5 word of the next
+    // hyperframe; it restarts with it at the pin delay it had, give or take the
+    // word that DN_TX_FILL reports (a negative delay leaves the time unchecked)
+    bit dl_restart_on;
+    int dl_restart_k;
+    real dl_restart_delay;
+
+    function void dl_cut_after(int n, real delay, real t);
+      dl_cut_at = dl_words + n + 1;
+      dl_restart_on = 1;
+      dl_restart_k = up_next_k(t);
+      dl_restart_delay = delay;
+    endfunction
+
+    function void dl_restarted(real t);
+      real d;
+      dl_restart_on = 0;
+      d = t - up_t0[dl_restart_k];
+      if (dl_restart_delay >= 0.0 && (d > dl_restart_delay + 1.5 * t_dn || d < dl_restart_delay - 1.5 * t_dn))
+        fail($sformatf("downstream TX restarts after the slip %0.1f ns after the upstream RX K28.5 of HFN %0d, %0.1f ns before",
+                       d, hfn_of(dl_restart_k), dl_restart_delay));
+      else note($sformatf("downstream TX restarts at HFN %0d X 0 after the slip", hfn_of(dl_restart_k)));
+    endfunction
+
+    function void dl_cut();
+      if (dlm_state == 2 && dlm_w > 0) begin
+        if (!dlm_lab) fail("downstream TX frame cut by the slip has no frame number");
+        else dl_check_part(dlm_fr, dlm_u + 1, dlm_w);
+      end
+      dl_mon_reset();
+      dl_zero_check = 1;
+    endfunction
+
+    // the first nw words of downstream TX frame u
+    function void dl_check_part(adm_frame fr, int u, int nw);
+      adm_dl_exp e;
+      int cl;
+      bit vend;
+      bit [15:0] ecw;
+      bit [239:0] st;
+      bit [239:0] care;
+      bit [31:0] ew;
+      bit [31:0] cm;
+      bit [3:0] ek;
+      if (quiet_dl || fr.t0 < quiet_dl_until || u >= eng_stop) return;
+      e = dl_get(u);
+      if (e == null) begin
+        fail($sformatf("downstream TX frame HFN %0d X %0d has no core frame", hfn_of(u), fr.x));
+        return;
+      end
+      dl_cw_expect(u, ecw, cl, vend);
+      if (vend) begin
+        dlp_feed(fr.w[0][31:16], u);
+        cl = 1;
+      end
+      for (int s = 0; s < 8; s++) begin
+        st[239 - 30 * s -: 30] = e.slot[s];
+        care[239 - 30 * s -: 30] = e.lenient[s] ? 30'h0 : {30{1'b1}};
+      end
+      for (int j = 0; j < nw; j++) begin
+        if (j == 0) begin
+          ew = {ecw, st[239 -: 16]};
+          cm = {cl == 0 ? 16'hFFFF : 16'h0000, care[239 -: 16]};
+        end else begin
+          ew = st[223 - 32 * (j - 1) -: 32];
+          cm = care[223 - 32 * (j - 1) -: 32];
+        end
+        ek = (j == 0 && fr.x == 0) ? 4'b1000 : 4'b0000;
+        if (((fr.w[j] ^ ew) & cm) != 0 || fr.k[j] != ek)
+          fail($sformatf("downstream TX HFN %0d X %0d word %0d %08h/%h in the frame cut by the slip, expected %08h/%h",
+                         hfn_of(u), fr.x, j, fr.w[j], fr.k[j], ew, ek));
+      end
+      if (cl == 2 && fr.w[0][31:16] != ecw && fr.w[0][31:16] != 0)
+        fail($sformatf("downstream TX HFN %0d X %0d control word %04h, expected %04h", hfn_of(u), fr.x, fr.w[0][31:16], ecw));
+      dl_part_checked++;
+      note($sformatf("downstream TX frame HFN %0d X %0d cut after %0d words", hfn_of(u), fr.x, nw));
+    endfunction
+
+    // upstream TX FIFO empty at t: the port half sends zeros and restarts 32
+    // clk_up cycles after an upstream RX K28.5 word at which it holds a word, with
+    // frame X 0; that is the first of tries hyperframe starts after t, and without
+    // must the port may wait through all of them
+    bit ul_wait_on;
+    int ul_wait_k;
+    int ul_wait_tries;
+    bit ul_wait_must;
+    bit ul_wait_early;
+    bit ul_late_on;
+
+    function void ul_underflow(real t, int tries, bit must);
+      ul_late_on = 0;
+      ul_wait_on = 1;
+      ul_wait_k = up_next_k(t);
+      ul_wait_tries = tries;
+      ul_wait_must = must;
+      ul_wait_early = 0;
+      quiet_ul = 1;
+      ul_mon_reset();
+      ul_zero_check = 0;
+    endfunction
+
+    function void ul_wait_word(bit [31:0] d, bit [3:0] k, real t);
+      real te;
+      te = up_time(ul_wait_k) + ul_delay_ref * t_up;
+      if (t < te - 0.5 * t_up) begin
+        if (!ul_wait_early && (d != 0 || k != 0)) begin
+          fail($sformatf("upstream TX sends %08h/%h while it waits for HFN %0d X 0", d, k, hfn_of(ul_wait_k)));
+          ul_wait_early = 1;
+        end
+        return;
+      end
+      if (d == UP_SYNC && k == 4'b1000) begin
+        note($sformatf("upstream TX restarts at HFN %0d X 0", hfn_of(ul_wait_k)));
+        if (ul_wait_must) quiet_ul = 0;
+        ul_wait_on = 0;
+        return;
+      end
+      if (d == 0 && k == 0 && ul_wait_tries > 1) begin
+        ul_wait_tries--;
+        ul_wait_k += 256;
+        return;
+      end
+      ul_wait_on = 0;
+      if (d == 0 && k == 0 && !ul_wait_must) begin
+        note("upstream TX still waits");
+        return;
+      end
+      fail($sformatf("upstream TX sends %08h/%h where its restart with the K28.5 word of HFN %0d X 0 is due", d, k, hfn_of(ul_wait_k)));
+      ul_late_on = 1;
+    endfunction
+
+    // where the frames went after a wrong restart
+    function void ul_late(real t);
+      int u;
+      ul_late_on = 0;
+      u = up_at(t);
+      u = u - x_of(u);
+      note($sformatf("upstream TX K28.5 of HFN %0d comes %0.2f word cycles after the upstream RX one, %0.2f before the slip",
+                     hfn_of(u), (t - up_t0[u]) / t_up, ul_delay_ref));
+    endfunction
+
+    // downstream frames read from t on are not judged while the port stays in sync
+    function void dn_unjudged(real t);
+      int v;
+      v = dn_at(t) - 1;
+      if (dn_ep.size() == 0 || dn_ep[$].end_max != NEVER) return;
+      if (dn_ep[$].end_min == NEVER || v < dn_ep[$].end_min) dn_ep[$].end_min = v;
+    endfunction
+
+    // downstream RX slip: the deframer takes every later word early, and the
+    // second downstream hyperframe start after the slip finds no K28.5; the
+    // deframer then hunts and relocks
+    function void dn_slip(real t_slip);
+      int k;
+      k = dn_next_k(t_slip) + 256;
+      if (dn_ep.size() > 0 && dn_ep[$].end_max == NEVER) begin
+        dn_unjudged(t_slip);
+        dn_ep[$].end_max = k + 7;
+      end
+      dn_restart(dn_time(k) + 1.0, dn_time(k + 7));
+      cnt_exact[R_CRC_ERRORS] = 0;
+      note($sformatf("downstream RX slip, sync lost at downstream HFN %0d X 0", hfn_of(k)));
+    endfunction
+
+    // upstream RX slip: core frames from the slip on are not judged, and the
+    // second hyperframe start after it finds no K28.5
+    function int up_slip(real t);
+      int u;
+      u = up_at(t) - 1;
+      if (eng_on && u < eng_stop) eng_stop = u;
+      cnt_exact[R_CRC_ERRORS] = 0;
+      u = up_next_k(t) + 256;
+      note($sformatf("upstream RX slip, sync lost at HFN %0d X 0", hfn_of(u)));
+      return u;
     endfunction
 
     // end of run

@@ -1504,6 +1504,177 @@ class adm_env;
     if (m.up_u < m.up_bfn_step_u + 2 * 256) m.fail("the run ends before the BFN step has reached both TX ports");
   endtask
 
+  // slips
+
+  function automatic real low_phase(real p);
+    longint ps;
+    ps = longint'(p * 1000.0);
+    return real'(ps - ps / 2) / 1000.0;
+  endfunction
+
+  // clock 0 core, 1 up, 2 dn stops for ns: its next low phase is stretched
+  task automatic hold_clock(int which, real ns);
+    real nominal;
+    if (which == 0) begin
+      nominal = vif.per_core;
+      @(posedge vif.clk_core);
+      vif.per_core = 2.0 * (low_phase(nominal) + ns);
+      @(negedge vif.clk_core);
+      vif.per_core = nominal;
+    end else if (which == 1) begin
+      nominal = vif.per_up;
+      @(posedge vif.clk_up);
+      vif.per_up = 2.0 * (low_phase(nominal) + ns);
+      @(negedge vif.clk_up);
+      vif.per_up = nominal;
+      m.port_hold(1, $realtime, ns);
+    end else begin
+      nominal = vif.per_dn;
+      @(posedge vif.clk_dn);
+      vif.per_dn = 2.0 * (low_phase(nominal) + ns);
+      @(negedge vif.clk_dn);
+      vif.per_dn = nominal;
+      m.port_hold(0, $realtime, ns);
+    end
+  endtask
+
+  // word w of upstream RX frame u has just been driven
+  task automatic at_word(int u, int w);
+    wait_until_u(u);
+    while (m.up_u != u || m.up_n % 16 != (w + 1) % 16) @(posedge vif.clk_up);
+  endtask
+
+  // clk_dn stops for five frames while the core writes: the downstream TX FIFO
+  // fills, and its port half sends the 32 words it holds and then zeros. At word 3
+  // the FIFO holds 3 words or more, which bridge its pointer synchronizer when
+  // the clock comes back, so the 32 words leave without a gap.
+  task automatic dn_tx_slip(int u, bit timed);
+    at_word(u, 3);
+    m.dn_unjudged($realtime);
+    hold_clock(2, 5.0 * 8.0 * vif.per_dn);
+    m.dl_cut_after(33, timed ? m.dl_delay_last : -1.0, $realtime);
+  endtask
+
+  // the core stops for ns while clk_up runs, so the upstream TX FIFO runs empty;
+  // with dn set clk_dn stops as well, so that nothing changes on the downstream port
+  task automatic core_hold(real ns, bit dn, int tries, bit must);
+    m.quiet_ul = 1;
+    m.ul_mon_reset();
+    m.ul_zero_check = 0;
+    fork
+      hold_clock(0, ns);
+      if (dn) hold_clock(2, ns);
+    join
+    #(ns);
+    m.ul_underflow($realtime, tries, must);
+  endtask
+
+  task automatic test_slip();
+    adm_table dl;
+    adm_table ul;
+    adm_packet ps[$];
+    bit [15:0] d[$];
+    bit [15:0] v;
+    int h;
+    int k;
+    int k0;
+    real t;
+    real tl;
+    real tr;
+    vif.t_limit = 1.0e6;
+    // downstream hyperframes start near upstream X 100
+    power_on($urandom_range(149), 226, $urandom_range(149), 126);
+    wait_engine();
+    wait_dn_sync();
+    program_offset();
+
+    // copies, the downstream TX pin delay and small tables in one burst, committed
+    // by the last table packet so that the tables swap at the next hyperframe
+    d = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+    ps.push_back(m.pkt_write_reg(0, R_DL_COPY0, d));
+    ps.push_back(m.pkt_read_reg(0, R_DN_TX_FILL));
+    // upstream slots 0 and 1 to two downstream slots of each frame, uplink slot 0 from downstream
+    dl = new;
+    for (int f = 0; f < 16; f++)
+      for (int s = 0; s < 2; s++) dl.e[s * 16 + f] = dl_entry(1, 0, (f + 2 + s) % 16, (2 * s + f) % 8, 0);
+    ul = sparse(ul_full(1, 0, 7, 9, 4), 1);
+    for (int b = 0; b < 3; b++) begin
+      d.delete();
+      for (int i = 0; i < 16; i++) d.push_back(b < 2 ? dl.e[b * 16 + i] : ul.e[i]);
+      ps.push_back(m.pkt_write_table(0, b < 2 ? 'h100 + b * 16 : 'h200, d, b == 2));
+    end
+    foreach (ps[i]) begin
+      ps[i].gap = 0;
+      m.send_up(ps[i]);
+    end
+    foreach (ps[i]) begin
+      while (!m.ack_done(ps[i].id)) @(posedge vif.clk_up);
+      if (m.acks[ps[i].id].got_status != 0) m.fail($sformatf("packet %0d of the start refused", i));
+    end
+    m.dl_delay_ref = m.dl_delay_last - real'(m.acks[ps[1].id].got_data[5:0]) * vif.per_dn;
+    h = m.dl_swap_u[$];
+
+    // downstream TX
+    dn_tx_slip(h + 24, 1);
+
+    // downstream RX: core frames stop with clk_up while clk_dn runs
+    at_word(h + 56, 3);
+    t = $realtime;
+    hold_clock(1, 5.0 * 16.0 * vif.per_up);
+    m.dn_slip(t);
+    dl_fill_check("after the downstream TX slip");
+
+    // the second downstream hyperframe start after the slip
+    while (m.dn_sync_at($realtime - 2000.0) != 0) @(posedge vif.clk_up);
+    reg_read(R_STATUS, v);
+    if (v[1:0] != 2'b01) m.fail($sformatf("STATUS %04h after the downstream RX slip, upstream in sync and downstream out expected", v));
+
+    // upstream TX: one frame from the point where the upstream RX and TX FIFOs
+    // hold the fewest words together, so the RX FIFO does not fill
+    at_word(h + 256 + 140, 9);
+    core_hold(16.0 * vif.per_up, 1, 1, 1);
+    wait_until_u(h + 512 + 4);
+
+    // downstream TX again, so that the core can stop while that port half waits;
+    // the upstream RX slip moves the core frames, so the restart time is not judged
+    dn_tx_slip(h + 512 + 20, 0);
+
+    // upstream RX and TX, from word 1, where the RX FIFO holds the most; the core
+    // frames that follow are late by the words lost, so the TX port half may wait
+    // until the loss of sync
+    at_word(h + 512 + 50, 1);
+    k = m.up_slip($realtime);
+    core_hold(400.0, 0, 2, 0);
+
+    // both ports lose sync and relock
+    tl = m.up_time(k) + 100.0;
+    #(tl - $realtime);
+    m.quiet_ul = 1;
+    m.quiet_dl = 1;
+    m.quiet_ldl = 1;
+    m.ul_mon_reset();
+    m.dl_mon_reset();
+    m.engine_stop(tl, 0);
+    m.dn_loss(tl);
+    #(8.0 * 16.0 * vif.per_up);
+    tr = $realtime;
+    m.engine_restart(tr, tr);
+    m.dn_restart(tl, m.up_time(k + 256));
+    m.ul_mon_reset();
+    m.ul_zero_check = 1;
+    m.dl_mon_reset();
+    // the downstream frames that feed each uplink slot moved with the holds
+    m.ulf_delay_ref = -1;
+    wait_engine();
+    wait_dn_sync();
+    k0 = m.dmap_k;
+    reg_read(R_DN_RX_ARRIVAL, v);
+    m.dmap_set(v[4:0], m.off_reg, $realtime);
+    if (m.dmap_k != k0) m.fail($sformatf("downstream frames read %0d frames from where the clock holds put them", m.dmap_k - k0));
+    wait_frames(16);
+    if (m.dl_part_checked < 2) m.fail("too few frames cut by a downstream TX slip checked");
+  endtask
+
 endclass
 
 module adm_tb;
@@ -1812,6 +1983,7 @@ module adm_tb;
       "relock": env.test_relock();
       "carriers": env.test_carriers();
       "stale": env.test_stale();
+      "slip": env.test_slip();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
