@@ -1576,14 +1576,15 @@ class adm_env;
     bit [15:0] d[$];
     bit [15:0] v;
     int h;
+    int u;
     int k;
     int k0;
     real t;
     real tl;
     real tr;
     vif.t_limit = 1.0e6;
-    // downstream hyperframes start near upstream X 100
-    power_on($urandom_range(149), 226, $urandom_range(149), 126);
+    // downstream hyperframes start near upstream X 150
+    power_on($urandom_range(149), 226, $urandom_range(149), 76);
     wait_engine();
     wait_dn_sync();
     program_offset();
@@ -1618,7 +1619,7 @@ class adm_env;
     dn_tx_slip(h + 24, 1);
 
     // downstream RX: core frames stop with clk_up while clk_dn runs
-    at_word(h + 56, 3);
+    at_word(h + 100, 3);
     t = $realtime;
     hold_clock(1, 5.0 * 16.0 * vif.per_up);
     m.dn_slip(t);
@@ -1628,21 +1629,24 @@ class adm_env;
     while (m.dn_sync_at($realtime - 2000.0) != 0) @(posedge vif.clk_up);
     reg_read(R_STATUS, v);
     if (v[1:0] != 2'b01) m.fail($sformatf("STATUS %04h after the downstream RX slip, upstream in sync and downstream out expected", v));
+    else m.note("STATUS shows the downstream port out of sync after the slip");
 
     // upstream TX: one frame from the point where the upstream RX and TX FIFOs
     // hold the fewest words together, so the RX FIFO does not fill
-    at_word(h + 256 + 140, 9);
+    at_word(h + 256 + 180, 9);
     core_hold(16.0 * vif.per_up, 1, 1, 1);
     wait_until_u(h + 512 + 4);
 
     // downstream TX again, so that the core can stop while that port half waits;
     // the upstream RX slip moves the core frames, so the restart time is not judged
-    dn_tx_slip(h + 512 + 20, 0);
+    u = h + 512 + 140;
+    while (u < m.up_u + 4) u += 256;
+    dn_tx_slip(u, 0);
 
     // upstream RX and TX, from word 1, where the RX FIFO holds the most; the core
     // frames that follow are late by the words lost, so the TX port half may wait
     // until the loss of sync
-    at_word(h + 512 + 50, 1);
+    at_word(u + 30, 1);
     k = m.up_slip($realtime);
     core_hold(400.0, 0, 2, 0);
 
