@@ -2594,10 +2594,14 @@ package adm_model_pkg;
     endfunction
 
     // a port clock held for whole frames from t; the other port's frames then
-    // meet other core frames, so the downstream read mapping moves by the same count
+    // meet other core frames, so the downstream read mapping moves by the same
+    // count. The uplink frames before the hold are taken with the old mapping, and
+    // those that read no downstream frame during a downstream hold are not judged.
     function void port_hold(bit up, real t, real d);
       int n;
       n = up ? int'(d / (16.0 * t_up)) : int'(d / (8.0 * t_dn));
+      if (eng_on) void'(ul_get(up_at(t) - 2));
+      if (!up) dn_unjudged(t, n + 1);
       if (up) begin
         up_hold_t.push_back(t);
         up_hold_d.push_back(d);
@@ -2752,10 +2756,11 @@ package adm_model_pkg;
                      hfn_of(u), (t - up_t0[u]) / t_up, ul_delay_ref));
     endfunction
 
-    // downstream frames read from t on are not judged while the port stays in sync
-    function void dn_unjudged(real t);
+    // downstream frames read from t on, and back more frames before, are not
+    // judged while the port stays in sync
+    function void dn_unjudged(real t, int back = 0);
       int v;
-      v = dn_at(t) - 1;
+      v = dn_at(t) - 1 - back;
       if (dn_ep.size() == 0 || dn_ep[$].end_max != NEVER) return;
       if (dn_ep[$].end_min == NEVER || v < dn_ep[$].end_min) dn_ep[$].end_min = v;
     endfunction
