@@ -1556,14 +1556,15 @@ class adm_env;
   endtask
 
   // the core stops for ns while clk_up runs, so the upstream TX FIFO runs empty;
-  // with dn set clk_dn stops as well, so that nothing changes on the downstream port
+  // with dn set clk_dn stops for one downstream frame, which covers the core stop
+  // and moves the downstream frames by a whole frame
   task automatic core_hold(real ns, bit dn, int tries, bit must);
     m.quiet_ul = 1;
     m.ul_mon_reset();
     m.ul_zero_check = 0;
     fork
       hold_clock(0, ns);
-      if (dn) hold_clock(2, ns);
+      if (dn) hold_clock(2, 8.0 * vif.per_dn);
     join
     #(ns);
     m.ul_underflow($realtime, tries, must);
@@ -1631,10 +1632,10 @@ class adm_env;
     if (v[1:0] != 2'b01) m.fail($sformatf("STATUS %04h after the downstream RX slip, upstream in sync and downstream out expected", v));
     else m.note("STATUS shows the downstream port out of sync after the slip");
 
-    // upstream TX: one frame from the point where the upstream RX and TX FIFOs
-    // hold the fewest words together, so the RX FIFO does not fill
-    at_word(h + 256 + 180, 9);
-    core_hold(16.0 * vif.per_up, 1, 1, 1);
+    // upstream TX: the TX FIFO runs empty after 11 words and the RX FIFO fills
+    // after 16, for a stop from word 5
+    at_word(h + 256 + 180, 5);
+    core_hold(13.0 * vif.per_up, 1, 1, 1);
     wait_until_u(h + 512 + 4);
 
     // downstream TX again, so that the core can stop while that port half waits;
