@@ -244,3 +244,62 @@ its reason.
      - ``dn_deframer`` reads out both frames unused when it finds 16 words or more at ``cd = 0``, and counts a missed frame.
      - the bench at seeds 1 to 32; the latency test
      - 352 of 352 bench runs and 133 latency checks passed (run seeds1)
+
+Release 1.1 review
+------------------
+
+The slip flags of release 1.1 were reviewed as the plan was, by one reader
+with the requirements, the plan and the RTL patch only. The rows below give
+what the reading found, with what the bench found while the change was tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - result
+   * - E1
+     - high, as reported
+     - A core reset or MBIST session leaves an RX slip toggle at 1 while the core half restarts from 0, so the edge register sees a change three cycles after the release and sets a false slip.
+     - Not reproduced: the reader's own reset also clears its copy of the peer reset, so the half stays cleared for two cycles after the release and the arming counter starts after that. The arming count now gates the edge register as well, so the guard no longer rests on that.
+     - ``test=slip``, ``FIFO_SLIPS`` after ``rst_core_n``
+     - passed on the patched bench; no run leaves a toggle at 1 across a core reset
+   * - E2
+     - low
+     - The stated RX latency (fourth core edge) is missed by one edge when the first core edge comes too soon to see the toggle, and the toggle path has no delay bound.
+     - The specification gives the fourth or fifth edge, at most 43.5 ns. The toggle path ends on a synchronizer's first stage, which the constraints hold under 8 ns.
+     - sign-off constrained and slack
+     - see the ECO's run record
+   * - E3
+     - medium
+     - A reset of a TX FIFO's port reader clears its read pointer, which reaches the core half up to a cycle before the clear, so the core half can see a false full for one cycle and flag a slip.
+     - A TX slip is held one cycle in the core half and dropped if the clear arrives.
+     - ``test=slip``, port resets during the relock
+     - no bit set (patched bench)
+   * - E4
+     - low
+     - A TX slip reaches ``cfg_regs`` combinationally from the port logic at the die edges, a long path on a routed die.
+     - The held slip of E3 is a register inside the FIFO, so the path starts at a flop.
+     - sign-off slack
+     - see the ECO's run record
+   * - E5
+     - high
+     - ``test=slip`` on release 1.0: after an underflow the upstream TX port half restarts with the words that the core wrote while it waited, and its frames leave the pins 44 to 65 word cycles after the RX ones instead of 33.
+     - The port half discards what the FIFO holds while it waits, and its underflow restarts the framer at the next core frame with X = 0 through a toggle and a two-flop synchronizer, as at link start.
+     - ``test=slip``
+     - fails on release 1.0 (listed), passes on release 1.1
+   * - E6
+     - low
+     - The specification of the change must say what counts as a slip, which writes to 0x016 are accepted, and which port clock rates keep every toggle visible.
+     - Every word dropped while full counts, out of sync too, but not one dropped in the synchronous clear. A one-word write is accepted and bits 15:4 are ignored; a longer write covering 0x016 is outside the map. At the nominal clocks every toggle level lasts longer than a core cycle.
+     - ``test=slip``, ``test=config``
+     - passed on the patched bench
+
+A clear and a slip of the same FIFO in one cycle cannot be placed by the bench,
+because the clear's cycle is fixed by packet handling. The register's next
+state is ``(bits & ~clear) | slips``, so the slip wins. That outcome rests on
+the RTL and on the equivalence proof of the ECO's netlist, not on a run.

@@ -231,6 +231,11 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - RO
      - 0
      - [7:0] target HFN of the last accepted commit
+   * - 0x016
+     - ``FIFO_SLIPS``
+     - W1C
+     - 0
+     - [0] upstream RX, [1] downstream RX, [2] upstream TX, [3] downstream TX; a word dropped because the port FIFO was full (release 1.1; outside the map in release 1.0)
    * - 0x020 + c
      - ``CARRIER_CFG``
      - RW
@@ -295,6 +300,12 @@ Where requests meet
      - sample dropped, ``TDEST_DROPS`` counted, ``tready`` stays high
    * - two upstream slots of one frame to one downstream slot
      - the even upstream slot is sent
+   * - word written to a full port FIFO
+     - the word is dropped and the FIFO's bit of ``FIFO_SLIPS`` is set (release 1.1); the frame continues as the specification gives for a slip
+   * - ``FIFO_SLIPS`` clear and a slip of the same FIFO in one cycle
+     - the bit stays set
+   * - reset of either half of a port FIFO
+     - no ``FIFO_SLIPS`` bit is set by it; words dropped in the clear are not slips
    * - register write and a read of it in one packet sequence
      - packets are applied in arrival order
    * - word written to a full port FIFO
