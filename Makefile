@@ -7,6 +7,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
+.PHONY: eco_copy eco_synth eco_slip eco_bench signoff_slip handoff_slip check_handoff_slip
 .PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion check_handoff \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
@@ -33,6 +34,47 @@ final:
 
 gds:
 	$(orfs) gds
+
+# release 1.1: the FIFO slip flags as a functional ECO on the final database of
+# release 1.0. The patched RTL and bench stand in a copy, the patched RTL is
+# synthesized with the flow's settings, and eco/slip_patch.tcl takes the cones
+# that changed into the frozen database; make eco and the finishing steps then
+# run on the new variant.
+slip_copy = build/eco_slip
+slip_synth = build/flow/results/ihp-sg13g2/adm/slip_synth
+slip_results = build/flow/results/ihp-sg13g2/adm/slip
+release_results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
+liberty_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,\
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+eco_copy:
+	rm -rf $(slip_copy)
+	mkdir -p $(slip_copy)
+	cp -r rtl tb design.json $(slip_copy)/
+	patch -d $(slip_copy) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(slip_copy) -p1 --no-backup-if-mismatch < eco/tb.patch
+	python3 eco/design_json.py $(slip_copy)
+
+eco_synth: eco_copy
+	rm -rf $(slip_synth)
+	$(orfs) FLOW_VARIANT=slip_synth RTL_DIR=$(CURDIR)/$(slip_copy)/rtl synth
+
+eco_slip: eco_synth
+	rm -rf $(slip_results)
+	mkdir -p $(slip_results)
+	python3 eco/cones.py $(release_results)/1_2_yosys.v $(slip_synth)/1_2_yosys.v $(liberty_typ) \
+	  --tcl $(slip_results)/patch.tcl --report $(slip_results)/patch.txt
+	SLIP_IN=$(release_results)/6_final.odb SLIP_PATCH=$(slip_results)/patch.tcl \
+	  SLIP_CHAINS=$(release_results)/scan_chains.json SLIP_OUT=$(slip_results)/5_3_fillcell.odb \
+	  SLIP_RESULTS=$(slip_results) openroad -no_init -exit -threads $(NUM_CORES) eco/slip_patch.tcl
+	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
+	ECO_LOCKED=1 $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
+	$(orfs) FLOW_VARIANT=slip do-finish do-gds
+
+# the patched copy's bench, as CI runs it
+eco_bench: eco_copy
+	signoff run signoff/adm_slip.toml --only lock,design,bench
 
 # project checks
 check_floorplan:

@@ -300,8 +300,6 @@ Where requests meet
      - sample dropped, ``TDEST_DROPS`` counted, ``tready`` stays high
    * - two upstream slots of one frame to one downstream slot
      - the even upstream slot is sent
-   * - word written to a full port FIFO
-     - the word is dropped and the FIFO's bit of ``FIFO_SLIPS`` is set (release 1.1); the frame continues as the specification gives for a slip
    * - ``FIFO_SLIPS`` clear and a slip of the same FIFO in one cycle
      - the bit stays set
    * - reset of either half of a port FIFO
@@ -309,4 +307,4 @@ Where requests meet
    * - register write and a read of it in one packet sequence
      - packets are applied in arrival order
    * - word written to a full port FIFO
-     - the word is lost; the deframers and TX ports recover as the specification gives under Full FIFOs
+     - the word is lost and, in release 1.1, the FIFO's bit of ``FIFO_SLIPS`` is set; the deframers and TX ports recover as the specification gives under Full FIFOs

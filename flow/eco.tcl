@@ -230,8 +230,23 @@ foreach name $cap_pins {
 puts "eco: [llength $resized] drivers resized"
 puts "eco: $added cells added"
 
-# legal places and fill
+# legal places and fill; with ECO_LOCKED, cells that neither are new nor
+# changed size keep their places
+set locked {}
+if { [info exists ::env(ECO_LOCKED)] } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] in {PLACED FIRM} } {
+      dict set locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 detailed_placement
+dict for {inst status} $locked {
+  $inst setPlacementStatus $status
+}
 check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
