@@ -572,6 +572,9 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
 puts "slip: [dict size $place] cells added ([llength $new_flops] flops, $cloned twin buffers, $split split buffers)"
+set out [open $results/slip_added.txt w]
+puts $out [join [lmap inst [dict keys $place] { $inst getName }] "\n"]
+close $out
 
 # every net whose pins changed loses its wires and is routed again
 set rerouted 0

@@ -151,14 +151,29 @@ foreach inst [$block getInsts] {
 }
 set added 0
 
+# names of new cells and nets, past any that an earlier ECO left
+set inserted 0
+proc next_added { prefix } {
+  incr ::inserted
+  incr ::added
+  while { [$::block findInst ${prefix}_$::added] != "NULL" || [$::block findNet ${prefix}_$::added] != "NULL" } {
+    incr ::added
+  }
+  return $::added
+}
+
 # setup
 # Cells on the paths that miss are sized up on the sign-off parasitics. No
 # buffer is added and no pin swapped, because a new or rewired net has no
 # extracted wire to be timed with.
+# With ECO_LOCKED no cell of the start may change, so there is no sizing and
+# the misses are only reported.
 report_worst_slack -max
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_pin_swap -skip_size_down -skip_last_gasp -repair_tns 100
-report_worst_slack -max
+if { ![info exists ::env(ECO_LOCKED)] } {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -skip_size_down -skip_last_gasp -repair_tns 100
+  report_worst_slack -max
+}
 
 # hold
 # A delay cell at the pin, one for each 0.25 ns short at the fast corner,
@@ -179,13 +194,14 @@ foreach end [lsort -real -index 1 $hold_ends] {
   set count [expr { int(ceil((0.05 - $slack) / 0.25)) }]
   for { set step 0 } { $step < $count } { incr step } {
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
-      -buffer_name eco_hold_[incr added] -net_name eco_hold_$added -location [pin_center $pin]
+      -buffer_name eco_hold_[next_added eco_hold] -net_name eco_hold_$added -location [pin_center $pin]
   }
   puts "eco: hold at $name ($slack ns), $count delay cells"
 }
 
 # slew at an input: a large driver where the driver is a buffer or inverter,
-# and a buffer next to the pin where the pin is an SRAM's
+# and a buffer next to the pin where the pin is an SRAM's or, with
+# ECO_LOCKED, any pin
 set resized {}
 foreach name $slew_pins {
   set pin [sta::find_pin $name]
@@ -197,19 +213,21 @@ foreach name $slew_pins {
   foreach driver [get_pins -of_objects $net -filter "direction==output"] {
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
-    if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && [get_full_name $inst] ni $resized } {
+    if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && [get_full_name $inst] ni $resized
+         && ![info exists ::env(ECO_LOCKED)] } {
       replace_cell $inst sg13g2_${kind}_16
       lappend resized [get_full_name $inst]
     }
   }
-  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [info exists ::env(ECO_LOCKED)] } {
     insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_4 \
-      -buffer_name eco_slew_[incr added] -net_name eco_slew_$added -location [pin_center $pin]
+      -buffer_name eco_slew_[next_added eco_slew] -net_name eco_slew_$added -location [pin_center $pin]
   }
 }
 
 # capacitance at an output: a buffer or inverter is made large, any other
-# driver gets a buffer next to it that takes the whole net
+# driver, and with ECO_LOCKED every driver, gets a buffer next to it that takes
+# the whole net
 foreach name $cap_pins {
   set pin [sta::find_pin $name]
   if { $pin == "NULL" || [get_property $pin direction] != "output" } {
@@ -217,7 +235,7 @@ foreach name $cap_pins {
     continue
   }
   set inst [get_cells -of_objects $pin]
-  if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $inst ref_name] -> kind] } {
+  if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $inst ref_name] -> kind] && ![info exists ::env(ECO_LOCKED)] } {
     if { [get_full_name $inst] ni $resized } {
       replace_cell $inst sg13g2_${kind}_16
       lappend resized [get_full_name $inst]
@@ -225,10 +243,10 @@ foreach name $cap_pins {
     continue
   }
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
-    -buffer_name eco_load_[incr added] -net_name eco_load_$added -location [pin_center $pin]
+    -buffer_name eco_load_[next_added eco_load] -net_name eco_load_$added -location [pin_center $pin]
 }
 puts "eco: [llength $resized] drivers resized"
-puts "eco: $added cells added"
+puts "eco: $inserted cells added"
 
 # legal places and fill; with ECO_LOCKED, cells that neither are new nor
 # changed size keep their places

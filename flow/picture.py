@@ -21,8 +21,9 @@ for line in open(source):
     else:
         shapes.setdefault(fields[0], []).append(tuple(map(int, fields[1:5])))
 
-# canvas: the die with a margin and a key below it, in whole dbu per pixel
-die = shapes["die"][0]
+# canvas: the die, or the window that the dump names, with a margin and a key
+# below it, in whole dbu per pixel
+die = shapes.get("window", shapes["die"])[0]
 margin = (die[2] - die[0]) // 50
 step = -(-(die[2] - die[0] + 2 * margin) // width)
 letter = max(11, width // 120) * step
@@ -143,6 +144,11 @@ if mode == "layout":
     paint(raster(region(shapes.get("strap_VDD", []) + shapes.get("strap_VSS", []))), (230, 120, 120), 0.2)
     paint(outline(shapes.get("soft", []), step), (110, 110, 110), 0.8)
 
+    # an ECO's cells and their wires, drawn at least 5 pixels wide
+    if "mark" in shapes:
+        paint(raster(region(shapes.get("markwire", []), step)), (0, 0, 0), 0.8)
+        paint(raster(region(shapes["mark"], 2 * step)), (230, 0, 0))
+
     # pins, drawn at least 5 pixels wide
     for group, colour in pin_colour.items():
         paint(raster(region(shapes.get(f"pin_{group}", []), 3 * step)), colour)
@@ -164,7 +170,10 @@ if mode == "layout":
     for group, colour in pin_colour.items():
         x = swatch(x, y, colour, group)
     x = swatch(x, y, (200, 30, 30), "keep-out")
-    swatch(x, y, (110, 110, 110), "soft blockage")
+    x = swatch(x, y, (110, 110, 110), "soft blockage")
+    if "mark" in shapes:
+        x = swatch(x, y, (230, 0, 0), "ECO cells")
+        swatch(x, y, (0, 0, 0), "their wires")
     finish(target)
 
 if mode == "congestion":

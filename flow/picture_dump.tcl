@@ -7,8 +7,12 @@ proc box { out kind box } {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-# outline, blockages and macros
+# outline, blockages and macros; PICTURE_WINDOW (x0 y0 x1 y1 in um) crops
 box $out die [$block getDieArea]
+if {[info exists ::env(PICTURE_WINDOW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  puts $out "window [join [lmap value $::env(PICTURE_WINDOW) { expr {int($value * $dbu)} }]]"
+}
 box $out core [$block getCoreArea]
 foreach blockage [$block getBlockages] {
   box $out [expr {[$blockage isSoft] ? "soft" : "keepout"}] [$blockage getBBox]
@@ -43,6 +47,35 @@ foreach net [$block getNets] {
     while {[$paths getNextShape $step]} {
       set shape [$step cget -shape]
       if {![$shape isVia]} { box $out wire_[[$shape getTechLayer] getName] $shape }
+    }
+  }
+}
+
+# cells named in PICTURE_MARK (an ECO's), and the wires of their nets
+if {[info exists ::env(PICTURE_MARK)]} {
+  set marked {}
+  set in [open $::env(PICTURE_MARK)]
+  foreach name [split [read $in] "\n"] {
+    if {$name != ""} { dict set marked $name 1 }
+  }
+  close $in
+  set marked_nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $marked [$inst getName]]} continue
+    box $out mark [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked_nets $net 1 }
+    }
+  }
+  foreach net [dict keys $marked_nets] {
+    if {[$net getWire] == "NULL"} continue
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {![$shape isVia]} { box $out markwire $shape }
+      }
     }
   }
 }
