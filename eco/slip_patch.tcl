@@ -578,6 +578,7 @@ close $out
 
 # every net whose pins changed loses its wires and is routed again
 set rerouted 0
+set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
@@ -585,9 +586,84 @@ foreach net [$block getNets] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set touched $net 1
     incr rerouted
   }
 }
+puts "slip: $rerouted nets with changed pins routed again"
+
+# Wires of other nets that cross a new cell on Metal1 or Metal2, or through
+# Via1 or Via2, block its pins, and a net that keeps its wires is not moved by
+# the router, so those nets are routed again too. One pin of each is connected
+# anew, which makes global routing give it new guides.
+set bucket 10000
+set boxes {}
+dict for {inst point} $place {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - 200 }]
+  set x1 [expr { [$box xMax] + 200 }]
+  for { set column [expr { $x0 / $bucket }] } { $column <= $x1 / $bucket } { incr column } {
+    dict lappend boxes $column [list $x0 [expr { [$box yMin] - 200 }] $x1 [expr { [$box yMax] + 200 }]]
+  }
+}
+proc crosses_new_cell { shape } {
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for { set column [expr { $x0 / $::bucket }] } { $column <= $x1 / $::bucket } { incr column } {
+    if { ![dict exists $::boxes $column] } {
+      continue
+    }
+    foreach box [dict get $::boxes $column] {
+      lassign $box bx0 by0 bx1 by1
+      if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set blocking 0
+foreach net [$block getNets] {
+  if { [dict exists $touched $net] || [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set hit 0
+  $paths begin [$net getWire]
+  while { !$hit && [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer in {Metal1 Metal2} && [crosses_new_cell $shape] } {
+        set hit 1
+        break
+      }
+    }
+  }
+  if { $hit } {
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm != "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr blocking
+  }
+}
+incr rerouted $blocking
+puts "slip: $blocking nets that cross the new cells routed again"
 puts "slip: $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $results/slip_route.drc.rpt

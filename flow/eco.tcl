@@ -134,6 +134,14 @@ if { [info exists ::env(ECO_LIST_ONLY)] } {
   exit
 }
 
+# with ECO_LOCKED and nothing to repair, the database goes on as it came
+if { [info exists ::env(ECO_LOCKED)] && [llength $hold_ends] == 0 && [llength $slew_pins] == 0
+     && [llength $cap_pins] == 0 } {
+  puts "eco: nothing to repair"
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $project_dir/flow/fastroute.tcl
