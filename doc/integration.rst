@@ -12,6 +12,15 @@ Every measured figure here names the run that made it. Most come from run
 sign-off of that run in both variants. The views are made again from the
 final database by ``make handoff``.
 
+Release 1.1 adds the register ``FIFO_SLIPS`` (interface manual, section
+Registers) and corrects the upstream TX restart after an underflow
+(specification, section Full FIFOs) by a functional ECO on the database of run
+``c3``. Pins and outline stay as they are. Its database and views are not
+made yet, so everything below is release 1.0. A chip team will have to read
+again the netlist, the Liberty views, the parasitics, the chain definitions
+(the ECO adds 24 flops to chains 1, 2, 4, 5, 8, 10, 11 and 13) and the IR maps
+of release 1.1 once they exist.
+
 Outline and keep-out
 --------------------
 

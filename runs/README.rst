@@ -160,6 +160,26 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; DRC and LVS in closure_c3.rst
      - 1,241,057
      - closure_c3.rst, worst_paths.rst
+   * - ``slip1``
+     - release 1.1 ECO on the final database of c3, only the nets with changed pins routed again
+     - stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 2,904 router violations after five passes
+     - not measured
+     - eco_slip.rst
+   * - ``slip2``
+     - as slip1, with the nets that cross a new cell routed again too
+     - routed clean, stopped in the antenna round
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 0 after 27 passes; 44 antenna nets, 296 violations ten passes after the diodes
+     - not measured
+     - eco_slip.rst
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

@@ -13,6 +13,36 @@ or a failing test.
 
 ![routed layout of run c3](runs/layout_routed.png)
 
+## Release 1.1, in progress
+
+Release 1.1 makes port FIFO slips visible: a register `FIFO_SLIPS` at 0x016
+(write 1 to clear; bit 0 upstream RX, 1 downstream RX, 2 upstream TX, 3
+downstream TX) is set when a FIFO drops a word because it is full
+(specification, section FIFO slips). It also corrects the upstream TX restart
+after an underflow, a fault of release 1.0 that the new bench run `test=slip`
+found (design review, E5). The change is a functional ECO on the frozen
+database of release 1.0: the RTL and bench changes stand as patches in
+`eco/`, `make eco_slip` applies them to a copy under `build/eco_slip`,
+synthesizes that copy with the flow's settings and takes the changed cones
+into the final database of run c3 (`runs/eco_slip.rst`). Its sign-off
+configuration is `signoff/adm_slip.toml`, with the locked limits, a `[frozen]`
+table on the database of run c3 and the ECO's own goals (no start cell moved,
+at most 1,000 cells added, at most 2,500 nets routed again).
+
+Release 1.1 is not signed off. Done: the patched bench passes all 12 runs,
+coverage and both mutant draws (CI, `runs/mutants_third.rst`); the ECO stage
+places and routes the patch clean (run slip2, 0 router violations after 27
+passes) but its antenna round did not converge, and run slip3 with the diodes
+routed the same way had not finished when this was written. No timing, IR,
+DRC or LVS figure exists yet for release 1.1, and `make signoff` (which now
+rebuilds release 1.0's database, applies the ECO and signs off `adm_slip` in
+both variants) has not been run from a clean checkout.
+
+Release 1.0's RTL, constraints and flow scripts are unchanged, so `make
+signoff` still rebuilds the database of run c3 on its way. With the bench of
+release 1.1, release 1.0 fails run `test=slip` (its upstream TX restart), so
+its bench, gate-level, coverage and mutant checks stand in `signoff/pending`.
+
 ## Release 1.0
 
 Release 1.0 is the routed database of run c3, built and signed off by `make
@@ -24,8 +54,10 @@ SIGNOFF PASS on adm-func and adm-shift (`runs/closure_c3.rst`). On the same
 database, `signoff run signoff/adm.toml --release -D flow_variant=c3` gave
 SIGNOFF PASS in both variants (30 checks passed each, the lock and the
 record of `runs/signoff.csv` included; run from the project's checkout at
-commit 784904f). `signoff/pending` is empty. The commits after 77ef9f5 change only records
-and documents: `runs/signoff.csv` is the record that run c3 wrote.
+commit 784904f). `signoff/pending` was empty then. The commits after 77ef9f5
+up to e0c34be change only records and documents: `runs/signoff.csv` is the
+record that run c3 wrote. The later bench of release 1.1 fails release 1.0 on
+run `test=slip`, as the section above says.
 
 Closed: every target of the table below, the hand-off views and their
 read-back (`make handoff`, `make check_handoff`) and the integration notes
@@ -81,9 +113,10 @@ rel in `runs/clock_trees.rst`, and the wire model in `runs/rc_calibration.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
+| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design and bench of release 1.0, lock, design, bench, coverage and mutants of release 1.1 (patched copy), the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
-| `make signoff` | rebuilds everything from a clean checkout to GDS (ECO stage included), runs both sign-off variants side by side with `--record`, then the project's own checks on the final database, and counts the steps (hours; outside CI) |
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS (its ECO stage included), applies the ECO of release 1.1 (`make eco_slip`), runs both sign-off variants of `adm_slip` side by side with `--record`, then the project's own checks on the ECO's database, and counts the steps (hours; outside CI) |
+| `make eco_copy`, `make eco_synth`, `make eco_slip` | the patched copy of RTL and bench, its synthesis, and the ECO of release 1.1 on the final database of release 1.0 (variant `slip`) |
 | `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, each as a late and an early library, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
 | `bash tests/clock_trees.sh ODB SPEF_DIR OUT` | insertion delay, skew, SRAM lead and delay split of every clock tree (`runs/clock_trees.rst`) |
 | `make picture PICTURE_ODB=...`, `make congestion` | layout pictures of a database (800 and 3,000 pixels wide), and the global-route usage per gcell of `5_1_grt.odb` |
@@ -101,7 +134,8 @@ SG13G2 kit under `$PDK_ROOT`. `build/` is local and never committed.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS configuration, the project's hooks and the ECO stage |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration of both releases, locked limits and open items |
+| `eco/` | the patches of release 1.1 and its ECO scripts |
 | `tests/` | the project's own checks, their bad inputs and test inputs |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures, IR maps and report excerpts |
