@@ -38,6 +38,15 @@ DRC or LVS figure exists yet for release 1.1, and `make signoff` (which now
 rebuilds release 1.0's database, applies the ECO and signs off `adm_slip` in
 both variants) has not been run from a clean checkout.
 
+Seen and left open: after an underflow in the middle of a frame (the core
+stalling while the downstream port runs), the downstream TX port half restarts
+as soon as it sees 2 words, mid-frame, and its frames stay shifted until a
+reset or relock; no run checks it and neither release changes it. A stuck
+shift input of the clock muxes `u_cmux_up3` and `u_cmux_dn3` is not seen by the
+RTL bench, only by the scan capture simulation on the stitched netlist. The
+bench cannot place a `FIFO_SLIPS` clear in the cycle of a slip, so that outcome
+rests on the RTL and on the equivalence proof (design review, E6).
+
 Release 1.0's RTL, constraints and flow scripts are unchanged, so `make
 signoff` still rebuilds the database of run c3 on its way. With the bench of
 release 1.1, release 1.0 fails run `test=slip` (its upstream TX restart), so
