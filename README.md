@@ -45,7 +45,8 @@ reset or relock; no run checks it and neither release changes it. A stuck
 shift input of the clock muxes `u_cmux_up3` and `u_cmux_dn3` is not seen by the
 RTL bench, only by the scan capture simulation on the stitched netlist. The
 bench cannot place a `FIFO_SLIPS` clear in the cycle of a slip, so that outcome
-rests on the RTL and on the equivalence proof (design review, E6).
+rests on the RTL and on the equivalence proof (design review, section
+Release 1.1 review).
 
 Release 1.0's RTL, constraints and flow scripts are unchanged, so `make
 signoff` still rebuilds the database of run c3 on its way. With the bench of
