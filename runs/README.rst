@@ -180,6 +180,16 @@ give the tool's lines, the cause and the fix.
      - 0 after 27 passes; 44 antenna nets, 296 violations ten passes after the diodes
      - not measured
      - eco_slip.rst
+   * - ``slip3``
+     - as slip2, with the nets that cross the antenna diodes routed again too
+     - routed clean before the diodes, stopped in the antenna round
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 0 after 27 passes; 44 antenna nets, 203 violations nine passes after the diodes
+     - not measured
+     - eco_slip.rst
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

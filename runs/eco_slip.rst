@@ -68,14 +68,24 @@ from 7,632 violations to 0 in 27 passes (about 40 minutes)::
 and the next route met the same blockage at the diodes: 2,547 violations,
 still 296 after ten passes, when the run was stopped.
 
-Run ``slip3`` makes the diodes make way as the new cells do (wires crossing
-them routed again in an incremental global route).
+Run ``slip3`` makes the diodes make way as the new cells do: the 68 nets
+whose wires cross one of the 86 diodes are routed again in an incremental
+global route. Its first route gave the same 27 passes to 0 violations. After
+the diodes the router went::
+
+   2876 817 616 521 437 346 325 211 203
+
+which is lower than slip2 at every pass, but the run was still routing when
+the session ended, and it was stopped there.
 
 Not run yet
 -----------
 
-Run ``slip3`` had not finished when these records were written, so the repair
-stage on the sign-off extraction, the finishing steps, the sign-off of
-``adm_slip`` in both variants, the frozen check and the project's own checks
-on the ECO's database have not been run. No figure of timing, IR, DRC or LVS
-exists for release 1.1.
+No run has finished the ECO stage, so the repair stage on the sign-off
+extraction, the finishing steps, the sign-off of ``adm_slip`` in both
+variants, the frozen check and the project's own checks on the ECO's database
+have not been run. No figure of timing, IR, DRC or LVS exists for release 1.1.
+Each router pass over the whole die takes 2 to 10 minutes on 8 threads, so the
+stage takes at least an hour and a half. The next step is to let the antenna
+round finish, or to place the diodes during the first route so that one
+route serves both.
