@@ -187,7 +187,7 @@ give the tool's lines, the cause and the fix.
      - not timed
      - not timed
      - 0 (incremental)
-     - 0 after 27 passes; 44 antenna nets, 203 violations nine passes after the diodes
+     - 0 after 27 passes; 44 antenna nets, 64 violations eleven passes after the diodes
      - not measured
      - eco_slip.rst
 

@@ -73,7 +73,7 @@ whose wires cross one of the 86 diodes are routed again in an incremental
 global route. Its first route gave the same 27 passes to 0 violations. After
 the diodes the router went::
 
-   2876 817 616 521 437 346 325 211 203
+   2876 817 616 521 437 346 325 211 203 137 64
 
 which is lower than slip2 at every pass, but the run was still routing when
 the session ended, and it was stopped there.

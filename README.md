@@ -33,7 +33,7 @@ Release 1.1 is not signed off. Done: the patched bench passes all 12 runs,
 coverage and both mutant draws (CI, `runs/mutants_third.rst`); the ECO stage
 places and routes the patch clean (run slip2, 0 router violations after 27
 passes) but its antenna round did not converge, and run slip3, with the
-diodes making way as well, was still in that round (203 violations after nine
+diodes making way as well, was still in that round (64 violations after eleven
 passes, falling) when the session ended. No timing, IR,
 DRC or LVS figure exists yet for release 1.1, and `make signoff` (which now
 rebuilds release 1.0's database, applies the ECO and signs off `adm_slip` in
