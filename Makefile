@@ -66,8 +66,10 @@ eco_slip: eco_synth
 	python3 eco/cones.py $(release_results)/1_2_yosys.v $(slip_synth)/1_2_yosys.v $(liberty_typ) \
 	  --tcl $(slip_results)/patch.tcl --report $(slip_results)/patch.txt
 	SLIP_IN=$(release_results)/6_final.odb SLIP_PATCH=$(slip_results)/patch.tcl \
-	  SLIP_CHAINS=$(release_results)/scan_chains.json SLIP_OUT=$(slip_results)/5_3_fillcell.odb \
+	  SLIP_CHAINS=$(release_results)/scan_chains.json SLIP_OUT=$(slip_results)/5_2_patched.odb \
 	  SLIP_RESULTS=$(slip_results) openroad -no_init -exit -threads $(NUM_CORES) eco/slip_patch.tcl
+	SLIP_IN=$(slip_results)/5_2_patched.odb SLIP_OUT=$(slip_results)/5_3_fillcell.odb \
+	  SLIP_RESULTS=$(slip_results) openroad -no_init -exit -threads $(NUM_CORES) eco/slip_route.tcl
 	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
 	ECO_LOCKED=1 $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
 	$(orfs) FLOW_VARIANT=slip do-finish do-gds

@@ -592,104 +592,34 @@ foreach net [$block getNets] {
 }
 puts "slip: $rerouted nets with changed pins routed again"
 
-# Wires of other nets that cross a new cell on Metal1 or Metal2, or through
-# Via1 or Via2, block its pins, and a net that keeps its wires is not moved by
-# the router, so those nets are routed again too. One pin of each is connected
-# anew, which makes global routing give it new guides.
-proc crosses_box { shape boxes } {
-  set x0 [$shape xMin]
-  set y0 [$shape yMin]
-  set x1 [$shape xMax]
-  set y1 [$shape yMax]
-  for { set column [expr { $x0 / 10000 }] } { $column <= $x1 / 10000 } { incr column } {
-    if { ![dict exists $boxes $column] } {
-      continue
-    }
-    foreach box [dict get $boxes $column] {
-      lassign $box bx0 by0 bx1 by1
-      if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc make_way { insts skip } {
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - 200 }]
-    set x1 [expr { [$box xMax] + 200 }]
-    for { set column [expr { $x0 / 10000 }] } { $column <= $x1 / 10000 } { incr column } {
-      dict lappend boxes $column [list $x0 [expr { [$box yMin] - 200 }] $x1 [expr { [$box yMax] + 200 }]]
-    }
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set count 0
-  foreach net [$::block getNets] {
-    if { [dict exists $skip $net] || [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    set hit 0
-    $paths begin [$net getWire]
-    while { !$hit && [$paths getNextPath $path] } {
-      while { [$paths getNextShape $path_shape] } {
-        set shape [$path_shape cget -shape]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via == "NULL" } {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if { $layer in {Metal1 Metal2} && [crosses_box $shape $boxes] } {
-          set hit 1
-          break
-        }
-      }
-    }
-    if { $hit } {
-      odb::dbWire_destroy [$net getWire]
-      set iterm [lindex [$net getITerms] 0]
-      if { $iterm != "" } {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr count
-    }
-  }
-  return $count
-}
-
+source $project_dir/eco/make_way.tcl
 set blocking [make_way [dict keys $place] $touched]
 incr rerouted $blocking
 puts "slip: $blocking nets that cross the new cells routed again"
-puts "slip: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $results/slip_route.drc.rpt
-# antenna diodes make way as the new cells did
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  remove_fillers
-  set present {}
-  foreach inst [$block getInsts] {
-    dict set present $inst 1
-  }
-  repair_antennas
-  set diodes [lmap inst [$block getInsts] { if { [dict exists $present $inst] } { continue } else { set inst } }]
-  global_route -start_incremental
-  set moved_off [make_way $diodes {}]
-  puts "slip: [llength $diodes] diodes, $moved_off nets that cross them routed again"
-  incr rerouted $moved_off
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  global_route -end_incremental
-  detailed_route -verbose 1 -output_drc $results/slip_route.drc.rpt
-}
-puts "slip: $rerouted nets routed again in all"
-check_antennas
+
+# antennas are judged on the global routes of the nets routed again, before
+# detailed routing, so that one detailed route serves the diodes too; the
+# diodes make way as the new cells did
+remove_fillers
+set present [inst_names]
+set states [lock_placed]
+repair_antennas -iterations 3 -ratio_margin 20
+restore_placed $states
+set diodes [new_insts $present]
+global_route -start_incremental
+set moved_off [make_way $diodes $touched]
+incr rerouted [reroute_nets_of $diodes]
+incr rerouted $moved_off
+puts "slip: [llength $diodes] diodes on the global routes, $moved_off nets that cross them routed again"
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+global_route -end_incremental
+set out [open $results/slip_diodes.txt w]
+puts $out [join [lmap inst $diodes { $inst getName }] "\n"]
+close $out
+puts "slip: $rerouted nets routed again before detailed routing"
+set out [open $results/slip_rerouted.txt w]
+puts $out $rerouted
+close $out
 write_db $::env(SLIP_OUT)

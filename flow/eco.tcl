@@ -298,18 +298,49 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# With ECO_LOCKED the new cells stand where the start's wires may cross them:
+# those nets are routed again too (eco/make_way.tcl).
+if { [info exists ::env(ECO_LOCKED)] } {
+  source [file dirname [file dirname [file normalize [info script]]]]/eco/make_way.tcl
+  set added_insts [lmap inst [$block getInsts] { if { [dict exists $masters_before [$inst getName]] } { continue } else { set inst } }]
+  set skip {}
+  foreach net [$block getNets] {
+    if { [$net getWire] == "NULL" } {
+      dict set skip $net 1
+    }
+  }
+  set blocking [make_way $added_insts $skip]
+  puts "eco: $blocking nets that cross the new cells routed again"
+  incr rerouted $blocking
+}
 puts "eco: $rerouted nets routed again"
 
 global_route -end_incremental
 set route_args [list -verbose 1 -output_drc $work.drc.rpt]
 detailed_route {*}$route_args
 
-# antennas on the routed-again nets; the diodes need room, so the fill makes way
+# antennas on the routed-again nets; the diodes need room, so the fill makes
+# way (with ECO_LOCKED, the diodes alone move, and wires that cross them are
+# routed again)
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   remove_fillers
-  repair_antennas
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  if { [info exists ::env(ECO_LOCKED)] } {
+    set present [inst_names]
+    set states [lock_placed]
+    repair_antennas
+    restore_placed $states
+    set diodes [new_insts $present]
+    global_route -start_incremental
+    set diode_nets [reroute_nets_of $diodes]
+    puts "eco: [llength $diodes] diodes on $diode_nets nets, [make_way $diodes {}] nets that cross them routed again"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    global_route -end_incremental
+  } else {
+    repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
   detailed_route {*}$route_args
 }
 check_antennas

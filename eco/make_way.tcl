@@ -1,0 +1,131 @@
+# shared by eco/slip_patch.tcl and eco/slip_route.tcl
+# Wires of other nets that cross a new cell on Metal1 or Metal2, or through
+# Via1 or Via2, block its pins, and a net that keeps its wires is not moved by
+# the router, so those nets are routed again too. One pin of each is connected
+# anew, which makes global routing give it new guides.
+proc crosses_box { shape boxes } {
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for { set column [expr { $x0 / 10000 }] } { $column <= $x1 / 10000 } { incr column } {
+    if { ![dict exists $boxes $column] } {
+      continue
+    }
+    foreach box [dict get $boxes $column] {
+      lassign $box bx0 by0 bx1 by1
+      if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc make_way { insts skip } {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - 200 }]
+    set x1 [expr { [$box xMax] + 200 }]
+    for { set column [expr { $x0 / 10000 }] } { $column <= $x1 / 10000 } { incr column } {
+      dict lappend boxes $column [list $x0 [expr { [$box yMin] - 200 }] $x1 [expr { [$box yMax] + 200 }]]
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [dict exists $skip $net] || [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set hit 0
+    $paths begin [$net getWire]
+    while { !$hit && [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer in {Metal1 Metal2} && [crosses_box $shape $boxes] } {
+          set hit 1
+          break
+        }
+      }
+    }
+    if { $hit } {
+      odb::dbWire_destroy [$net getWire]
+      set iterm [lindex [$net getITerms] 0]
+      if { $iterm != "" } {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+
+# every placed cell LOCKED while diodes are legalized, so that only the new
+# diodes move; the returned dictionary restores the old states
+proc lock_placed { } {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst isPlaced] && [$inst getPlacementStatus] != "LOCKED" && [$inst getPlacementStatus] != "FIRM" } {
+      dict set states $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $states
+}
+
+proc restore_placed { states } {
+  dict for {inst status} $states {
+    $inst setPlacementStatus $status
+  }
+}
+
+# Cells are told apart by name: a removed filler's handle can come back as a
+# new cell's.
+proc inst_names { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc new_insts { names } {
+  return [lmap inst [[ord::get_db_block] getInsts] { if { [dict exists $names [$inst getName]] } { continue } else { set inst } }]
+}
+
+# the nets of new cells (diodes) are routed again in full; call it between
+# global_route -start_incremental and -end_incremental
+proc reroute_nets_of { insts } {
+  set count 0
+  set seen {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $iterm disconnect
+      $iterm connect $net
+      incr count
+    }
+  }
+  return $count
+}

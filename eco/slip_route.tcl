@@ -1,0 +1,49 @@
+# detailed routing of the patched database of the FIFO slip flags, with
+# antenna rounds on what is left
+# usage: SLIP_IN=<patched odb> SLIP_OUT=<odb> SLIP_RESULTS=<folder>
+#        openroad -exit -threads N eco/slip_route.tcl
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(SLIP_RESULTS)
+source $project_dir/eco/make_way.tcl
+
+read_db $::env(SLIP_IN)
+set block [ord::get_db_block]
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $project_dir/flow/fastroute.tcl
+set rerouted 0
+set rerouted_file $results/slip_rerouted.txt
+if { [file exists $rerouted_file] } {
+  set in [open $rerouted_file]
+  set rerouted [string trim [read $in]]
+  close $in
+}
+
+detailed_route -verbose 1 -output_drc $results/slip_route.drc.rpt
+# diodes for what the detailed routes still break; they make way as the new
+# cells did
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  remove_fillers
+  set present [inst_names]
+  set states [lock_placed]
+  repair_antennas
+  restore_placed $states
+  set diodes [new_insts $present]
+  global_route -start_incremental
+  set moved_off [make_way $diodes {}]
+  incr moved_off [reroute_nets_of $diodes]
+  puts "slip: round [expr { $round + 1 }]: [llength $diodes] diodes, $moved_off nets that cross them routed again"
+  incr rerouted $moved_off
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  global_route -end_incremental
+  detailed_route -verbose 1 -output_drc $results/slip_route.drc.rpt
+}
+puts "slip: $rerouted nets routed again in all"
+set out [open $rerouted_file w]
+puts $out $rerouted
+close $out
+if { [check_antennas] } {
+  utl::warn FLW 917 "slip: antenna violations remain after three rounds"
+}
+write_db $::env(SLIP_OUT)
