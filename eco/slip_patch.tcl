@@ -603,9 +603,21 @@ global_route -end_incremental
 # diodes make way as the new cells did
 remove_fillers
 set present [inst_names]
+set unrouted [lmap net [$block getNets] { if { [$net getWire] == "NULL" && ![$net isSpecial] } { set net } else { continue } }]
 set states [lock_placed]
 repair_antennas -iterations 3 -ratio_margin 20
 restore_placed $states
+# repair_antennas leaves on those nets the wires that it made from their
+# global routes to judge them; they are no detailed routes, and the router
+# stops on them (DRT-1231) unless they go
+set guide_wires 0
+foreach net $unrouted {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr guide_wires
+  }
+}
+puts "slip: $guide_wires wires that repair_antennas made from global routes taken off"
 set diodes [new_insts $present]
 global_route -start_incremental
 set moved_off [make_way $diodes $touched]
@@ -623,3 +635,10 @@ set out [open $results/slip_rerouted.txt w]
 puts $out $rerouted
 close $out
 write_db $::env(SLIP_OUT)
+# the detailed route follows in the same session when SLIP_ROUTE_OUT is set
+# (a route started from the saved database stopped with DRT-1231 on pins of
+# nets that kept their wires)
+if { [info exists ::env(SLIP_ROUTE_OUT)] } {
+  set ::slip_in_session 1
+  source $project_dir/eco/slip_route.tcl
+}
