@@ -129,3 +129,67 @@ proc reroute_nets_of { insts } {
   }
   return $count
 }
+
+# detailed_route on a routed database can stop with DRT-1231 (a pin without an
+# access point) on nets that kept their wires; those nets lose their wires,
+# keep their guides, and the route starts again. Returns the number of nets.
+proc detailed_route_eco { log args } {
+  set block [ord::get_db_block]
+  set cleared 0
+  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
+    if { ![catch { tee -file $log [list detailed_route {*}$args] } err] } {
+      return $cleared
+    }
+    if { ![string match "*DRT-1231*" $err] } {
+      error $err
+    }
+    set in [open $log]
+    set text [read $in]
+    close $in
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set cut [string last "/" $pin]
+      set name [string range $pin 0 [expr { $cut - 1 }]]
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {"\\" ""} $name]]
+      }
+      if { $inst == "NULL" } {
+        utl::error FLW 918 "eco: $pin of DRT-1231 is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        dict set nets $net 1
+      }
+    }
+    if { [dict size $nets] == 0 } {
+      utl::error FLW 919 "eco: DRT-1231 on pins whose nets have no wires"
+    }
+    foreach net [dict keys $nets] {
+      puts "eco: [$net getName] loses its wires (a pin without an access point)"
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::error FLW 920 "eco: DRT-1231 after five attempts"
+}
+
+# one antenna round on a routed database: diodes where the routes break the
+# rule, the diodes alone legalized, their nets and the nets that cross them
+# routed again (detailed routing follows). Returns the number of nets.
+proc diode_round { fill_cells } {
+  remove_fillers
+  set present [inst_names]
+  set states [lock_placed]
+  repair_antennas
+  restore_placed $states
+  set diodes [new_insts $present]
+  global_route -start_incremental
+  set diode_nets [reroute_nets_of $diodes]
+  set crossing [make_way $diodes {}]
+  puts "eco: [llength $diodes] diodes on $diode_nets nets, $crossing nets that cross them routed again"
+  filler_placement $fill_cells
+  global_connect
+  global_route -end_incremental
+  return [expr { $diode_nets + $crossing }]
+}

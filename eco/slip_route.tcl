@@ -26,20 +26,7 @@ incr rerouted [detailed_route_eco $results/slip_route_pass.log -verbose 1 -outpu
 # diodes for what the detailed routes still break; they make way as the new
 # cells did
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  remove_fillers
-  set present [inst_names]
-  set states [lock_placed]
-  repair_antennas
-  restore_placed $states
-  set diodes [new_insts $present]
-  global_route -start_incremental
-  set moved_off [make_way $diodes {}]
-  incr moved_off [reroute_nets_of $diodes]
-  puts "slip: round [expr { $round + 1 }]: [llength $diodes] diodes, $moved_off nets that cross them routed again"
-  incr rerouted $moved_off
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  global_route -end_incremental
+  incr rerouted [diode_round {sg13g2_fill_1 sg13g2_fill_2}]
   incr rerouted [detailed_route_eco $results/slip_route_pass.log -verbose 1 -output_drc $results/slip_route.drc.rpt]
 }
 puts "slip: $rerouted nets routed again in all"

@@ -317,31 +317,26 @@ puts "eco: $rerouted nets routed again"
 
 global_route -end_incremental
 set route_args [list -verbose 1 -output_drc $work.drc.rpt]
-detailed_route {*}$route_args
+if { [info exists ::env(ECO_LOCKED)] } {
+  incr rerouted [detailed_route_eco $work.route.log {*}$route_args]
+} else {
+  detailed_route {*}$route_args
+}
 
 # antennas on the routed-again nets; the diodes need room, so the fill makes
 # way (with ECO_LOCKED, the diodes alone move, and wires that cross them are
 # routed again)
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  remove_fillers
   if { [info exists ::env(ECO_LOCKED)] } {
-    set present [inst_names]
-    set states [lock_placed]
-    repair_antennas
-    restore_placed $states
-    set diodes [new_insts $present]
-    global_route -start_incremental
-    set diode_nets [reroute_nets_of $diodes]
-    puts "eco: [llength $diodes] diodes on $diode_nets nets, [make_way $diodes {}] nets that cross them routed again"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    global_route -end_incremental
+    diode_round $::env(FILL_CELLS)
+    detailed_route_eco $work.route.log {*}$route_args
   } else {
+    remove_fillers
     repair_antennas
     filler_placement $::env(FILL_CELLS)
     global_connect
+    detailed_route {*}$route_args
   }
-  detailed_route {*}$route_args
 }
 check_antennas
 
