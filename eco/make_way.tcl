@@ -26,10 +26,20 @@ proc make_way { insts skip } {
   set boxes {}
   foreach inst $insts {
     set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - 200 }]
-    set x1 [expr { [$box xMax] + 200 }]
+    lappend boxes [list [expr { [$box xMin] - 200 }] [expr { [$box yMin] - 200 }] \
+      [expr { [$box xMax] + 200 }] [expr { [$box yMax] + 200 }]]
+  }
+  return [clear_boxes $boxes {Metal1 Metal2} $skip]
+}
+
+# nets with a wire or via (by its bottom layer) on one of the layers inside
+# one of the boxes (dbu) lose their wires and get new guides
+proc clear_boxes { box_list layers skip } {
+  set boxes {}
+  foreach box $box_list {
+    lassign $box x0 y0 x1 y1
     for { set column [expr { $x0 / 10000 }] } { $column <= $x1 / 10000 } { incr column } {
-      dict lappend boxes $column [list $x0 [expr { [$box yMin] - 200 }] $x1 [expr { [$box yMax] + 200 }]]
+      dict lappend boxes $column $box
     }
   }
   set paths [odb::dbWirePathItr]
@@ -54,7 +64,7 @@ proc make_way { insts skip } {
         } else {
           set layer [[$shape getTechLayer] getName]
         }
-        if { $layer in {Metal1 Metal2} && [crosses_box $shape $boxes] } {
+        if { $layer in $layers && [crosses_box $shape $boxes] } {
           set hit 1
           break
         }
@@ -192,4 +202,49 @@ proc diode_round { fill_cells } {
   global_connect
   global_route -end_incremental
   return [expr { $diode_nets + $crossing }]
+}
+
+# What the router leaves (its -output_drc report): the nets named at each
+# marker, and every net with wires within 2 um of it on any routing layer,
+# lose their wires and get new guides, so that the next route starts there
+# afresh. Returns the number of nets, 0 when the report names no marker.
+proc clear_markers { report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set boxes {}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $text] {
+    lappend boxes [list [expr { int(($x0 - 2) * $dbu) }] [expr { int(($y0 - 2) * $dbu) }] \
+      [expr { int(($x1 + 2) * $dbu) }] [expr { int(($y1 + 2) * $dbu) }]]
+  }
+  if { [llength $boxes] == 0 } {
+    return 0
+  }
+  set named 0
+  foreach {line names} [regexp -all -inline -line {srcs: (.*)$} $text] {
+    foreach source [split [string trim $names] " "] {
+      if { ![string match "net:*" $source] } {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        if { $iterm != "" } {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr named
+      }
+    }
+  }
+  set near [clear_boxes $boxes {Metal1 Metal2 Metal3 Metal4 Metal5} {}]
+  puts "eco: [llength $boxes] router markers, $named nets named at them and $near nets near them routed again"
+  return [expr { $named + $near }]
 }

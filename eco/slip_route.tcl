@@ -22,12 +22,36 @@ if { [file exists $rerouted_file] } {
   close $in
 }
 
-incr rerouted [detailed_route_eco $results/slip_route_pass.log -verbose 1 -output_drc $results/slip_route.drc.rpt]
+# The router's passes end at 30: where a few markers stay past the stubborn
+# passes (run slip4 kept 20 from pass 21 on), their nets and those near them
+# get new guides and the next route starts there afresh.
+proc route_until_clean { } {
+  set results $::results
+  set report $results/slip_route.drc.rpt
+  set count [detailed_route_eco $results/slip_route_pass.log -verbose 1 -output_drc $report -droute_end_iter 30]
+  write_db $results/5_2_routed.odb
+  for { set round 0 } { $round < 3 && [file size $report] > 0 } { incr round } {
+    global_route -start_incremental
+    set cleared [clear_markers $report]
+    global_route -end_incremental
+    if { $cleared == 0 } {
+      break
+    }
+    incr count $cleared
+    incr count [detailed_route_eco $results/slip_route_pass.log -verbose 1 -output_drc $report -droute_end_iter 30]
+  }
+  if { [file size $report] > 0 } {
+    utl::warn FLW 921 "slip: router markers remain after three rounds, see $report"
+  }
+  return $count
+}
+
+incr rerouted [route_until_clean]
 # diodes for what the detailed routes still break; they make way as the new
 # cells did
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   incr rerouted [diode_round {sg13g2_fill_1 sg13g2_fill_2}]
-  incr rerouted [detailed_route_eco $results/slip_route_pass.log -verbose 1 -output_drc $results/slip_route.drc.rpt]
+  incr rerouted [route_until_clean]
 }
 puts "slip: $rerouted nets routed again in all"
 set out [open $rerouted_file w]
