@@ -561,7 +561,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Placed at the mean of their connections, the 420 gates of the read mux
+# filled every free site of one spot in the channel between two SRAMs, and the
+# router needed 43 passes there (runs slip4 and slip5). Two sites of padding
+# on each side spread the new cells over about twice the area.
+set padded [lmap inst [dict keys $place] { sta::find_instance [$inst getName] }]
+set_placement_padding -instances $padded -left 2 -right 2
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst [$block getInsts] {
   if { [dict exists $status_before $inst] } {
     $inst setPlacementStatus [dict get $status_before $inst]
