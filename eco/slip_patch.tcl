@@ -281,7 +281,9 @@ proc clone_leaf { root point clock } {
     }
     set name "eco_slip_leaf_[incr ::cloned]"
     set buffer [odb::dbInst_create $::block [$driver getMaster] $name]
-    set out [odb::dbNet_create $::block $name]
+    # the net is not named as its driver: a parasitics file names a net's inner
+  # nodes NET:N and a pin INST:PIN, so equal names lose the net's parasitics
+  set out [odb::dbNet_create $::block ${name}_x]
     $out setSigType [$net getSigType]
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $out
@@ -299,7 +301,9 @@ proc split_load { root point } {
   set moved [lindex [lsort -command [list load_by_distance $point] $loads] 0]
   set name "eco_slip_split_[incr ::split]"
   set buffer [odb::dbInst_create $::block $::buffer_master $name]
-  set out [odb::dbNet_create $::block $name]
+  # the net is not named as its driver: a parasitics file names a net's inner
+  # nodes NET:N and a pin INST:PIN, so equal names lose the net's parasitics
+  set out [odb::dbNet_create $::block ${name}_x]
   $out setSigType [$net getSigType]
   $moved disconnect
   $moved connect $out
