@@ -302,7 +302,9 @@ foreach net [$block getNets] {
 # those nets are routed again too (eco/make_way.tcl).
 if { [info exists ::env(ECO_LOCKED)] } {
   source [file dirname [file dirname [file normalize [info script]]]]/eco/make_way.tcl
-  set added_insts [lmap inst [$block getInsts] { if { [dict exists $masters_before [$inst getName]] } { continue } else { set inst } }]
+  set added_insts [lmap inst [$block getInsts] {
+    if { [dict exists $masters_before [$inst getName]] || [string match "sg13g2_fill*" [[$inst getMaster] getName]] } { continue } else { set inst }
+  }]
   set skip {}
   foreach net [$block getNets] {
     if { [$net getWire] == "NULL" } {
