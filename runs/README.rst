@@ -190,6 +190,36 @@ give the tool's lines, the cause and the fix.
      - 0 after 27 passes; 44 antenna nets, 64 violations eleven passes after the diodes
      - not measured
      - eco_slip.rst
+   * - ``slip4``
+     - as slip3, with the antennas repaired on the global routes before the one detailed route (98 diodes)
+     - routed clean at pass 43, stopped in the antenna round
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 0 at pass 43; 3 violations 34 passes into the antenna round
+     - not measured
+     - eco_slip.rst
+   * - ``slip5``
+     - as slip4, router passes ending at 30, then rounds on the nets at and near the markers left
+     - stopped in the first marker round
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - 8 router markers at pass 30, all in one spot of new cells between two SRAMs
+     - not measured
+     - eco_slip.rst, eco_slip5_cluster.png
+   * - ``slip6``
+     - as slip5, new cells padded by two sites while legalized
+     - routed clean; repair stage stopped (fill counted as new cells)
+     - -6.75 func (make eco, sign-off extraction, 18 nets without parasitics; path not read)
+     - not read
+     - -0.270 shift (u_up_rx_fifo slip synchronizer first stage, before repair)
+     - 0 (incremental)
+     - 0 router violations after six passes, 0 antenna nets after three rounds
+     - not measured
+     - eco_slip.rst
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

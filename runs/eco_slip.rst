@@ -1,4 +1,4 @@
-ECO of release 1.1 (slip1 to slip3)
+ECO of release 1.1 (slip1 to slip6)
 ===================================
 
 Release 1.1 adds the ``FIFO_SLIPS`` register and the upstream TX restart fix
@@ -78,14 +78,153 @@ the diodes the router went::
 which is lower than slip2 at every pass, but the run was still routing when
 the session ended, and it was stopped there.
 
+Run ``slip4`` (commit a9ae924) judges antennas on the global routes before
+the first detailed route, so that one route serves the diodes too.
+``repair_antennas -iterations 3 -ratio_margin 20`` after the incremental
+global route found 48 nets, placed 98 diodes (every other cell locked) and one
+jumper, and then found none::
+
+   [INFO GRT-0012] Found 48 antenna violations.
+   [INFO GRT-0015] Inserted 98 diodes.
+   [INFO GRT-0012] Found 1 antenna violations.
+   [INFO GRT-0302] Inserted 1 jumpers for 1 nets.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+To judge them, ``repair_antennas`` builds wires from the global routes of the
+nets that have none and leaves them in the database. The first try of this
+run, from the saved database in a session of its own, stopped in the first
+router pass::
+
+   [ERROR DRT-1231] Pin _152596_/A1 does not have access point
+   [ERROR DRT-1231] Pin _089514_/A1 does not have access point
+   ...
+   Error: slip_route.tcl, 22 DRT-1231
+
+The pins named are those of nets that the patch had routed again
+(``car[11].u_carrier_state.cfg_size[0]`` gained a pin of a new gate and still
+had a wire). Taking the wires off again and routing was tried in the same
+session; the pass then stood at 53,411 violations at 40%, and was stopped.
+``eco/slip_patch.tcl`` now takes those 1,443 guide-shaped wires off after the
+repair. The diodes then make way as the new cells do (52 nets cross them), so
+1,382 nets are routed again, and the first route went::
+
+   8070 1975 1829 1282 1016 815 563 360 360 317 207 182 119 60 60 60 33 33 24
+   24 24 20 20 20 20 20 20 15 8 8 8 8 8 8 2 2 2 2 2 2 2 2 2
+
+It reached pass 21 (20 violations) after about 90 minutes and 0 at pass 43,
+after about two and a half hours, with stubborn-tile passes of 3 to 18 minutes
+each on one thread. ``check_antennas`` then found 7 nets (44 in slip3), 10
+diodes went in and 20 nets that cross them were routed again; that route went
+443, 96, 81, 58, ... and stood at 3 violations after 34 passes, an hour later,
+when the run was stopped at the end of the session. For comparison, the whole
+detailed route of run c3 went 17,590, 3,369, 2,686, 55, 2, 0 in 14 minutes.
+
+Run ``slip5`` is the committed ECO stage from the patch on: the same patch and
+antenna step, then router passes that end at 30, and up to three rounds in
+which the nets named at each remaining marker, and every net with wires
+within 2 um of it on Metal1 to Metal5, get new guides and are routed again.
+The routed database is saved before those rounds. At 8 threads its first
+passes repeat those of slip4 to the violation (8070, 1975, 1829, ...).
+
+Pass 30 left 8 markers, all in one spot around (1,196, 867) um on Metal2 and
+Metal3, between nets of the new read mux and the new synchronizer of the
+downstream RX FIFO. The first round gave 5 nets named at them and 48 near
+them new guides; that route went 205, 209, 207, 162, 155, 154, 108, 56 in its
+first passes, and the run was stopped there for run slip6.
+
+The routed database of slip5 at pass 30, drawn with the new cells in red and
+their wires in black (``runs/eco_slip5_cluster.png``, 160 by 130 um around
+the markers), shows the cause: placed at the mean of their connections and
+legalized into the nearest free sites, the gates of the read mux filled every
+site of one spot at the mouth of the channel between two SRAMs, which the
+routes of release 1.0 already crowd. Every run so far had the same placement.
+
+Run ``slip6`` pads each new cell by two sites on each side while it is
+legalized, which spreads them over about twice the area (total displacement
+10,202 um against 6,872 um, largest move 72 um).
+
+In slip6 the antenna step on the global routes found 53 nets, placed 139
+diodes and 4 jumpers on 2 nets, and took 1,415 guide-shaped wires off; 68 nets
+cross the diodes, so 1,404 nets were routed again before the first detailed
+route. The router went::
+
+   7490 1061 887 235 97 0
+
+in six passes (about 13 minutes of passes). Three antenna rounds followed on
+what the detailed routes still broke, each with its diodes making way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - antenna nets
+     - diodes
+     - nets routed again
+     - router passes
+   * - 1
+     - 13
+     - 18
+     - 13 diode nets, 19 that cross them
+     - 629 78 65 0
+   * - 2
+     - 2
+     - 2
+     - 2 and 2
+     - 238 29 43 0
+   * - 3
+     - 1
+     - 1
+     - 1 and 2
+     - 43 0
+
+``check_antennas`` then found 0 nets, the router 0 violations, and the stage
+wrote ``5_3_fillcell.odb`` 44 minutes after it started (patch, placement and
+global route about 5 minutes). In all 1,443 nets were routed again (the count
+of the script: nets with changed pins, nets that cross a new cell or diode,
+and diode nets), 462 cells and 160 diodes were added, and no cell of the start
+moved (every start cell LOCKED during each legalization). Total wire length is
+4,238,048 um.
+
+The marker rounds of ``route_until_clean`` were not needed in slip6: no route
+reached its pass limit of 30.
+
+The repair stage (``ECO_LOCKED=1 make eco FLOW_VARIANT=slip``) then ran on
+slip6's database with the sign-off extraction. Its lists::
+
+   eco: 2 hold endpoints in constraints/shift.sdc
+   eco: 2 hold endpoints in constraints/capture.sdc
+   eco: 13 hold endpoints, 5 slew pins, 27 capacitance pins
+   worst slack max -6.75
+   eco: hold at u_up_rx_fifo.g_core_read.u_sync_slip.stage1_q$_DFF_PN0_/D (-0.269906 ns), 2 delay cells
+   eco: hold at u_dn_rx_fifo.g_core_read.u_sync_slip.stage1_q$_DFF_PN0_/D (-0.142533 ns), 1 delay cells
+   eco: hold at u_ulr1.u_macro/A_DIN[21] (-0.005077 ns), 1 delay cells
+   eco: 44 cells added
+   eco: 32380 nets that cross the new cells routed again
+
+Three faults showed there, and the stage was stopped before its route:
+
+- The make-way step of ``flow/eco.tcl``'s ``ECO_LOCKED`` branch counted the
+  fill placed after legalization as new cells, so 32,380 nets would have been
+  routed again. Fixed: fill is not a new cell.
+- The extraction of slip6 gave the 18 split nets the names of their buffers
+  (``eco_slip_split_N``). A parasitics file names a net's inner nodes NET:N
+  and a pin INST:PIN, so STA read those nodes as pins that do not exist
+  (``STA-1652 ... pin eco_slip_split_5:22 not found``, over 1,000 lines) and
+  lost those nets' parasitics. Fixed in ``eco/slip_patch.tcl``: the nets are
+  named ``eco_slip_split_N_x``.
+- The func setup slack of -6.75 ns at the slow corner (release 1.0: +0.186 ns
+  at sign-off) is not explained yet: the path has not been read. The two RX
+  slip synchronizers' first stages miss hold in shift and capture mode, where
+  their inputs are ordinary shift-clock paths, and get delay cells as the
+  flops of release 1.0 did.
+
 Not run yet
 -----------
 
-No run has finished the ECO stage, so the repair stage on the sign-off
-extraction, the finishing steps, the sign-off of ``adm_slip`` in both
-variants, the frozen check and the project's own checks on the ECO's database
-have not been run. No figure of timing, IR, DRC or LVS exists for release 1.1.
-Each router pass over the whole die takes 2 to 10 minutes on 8 threads, so the
-stage takes at least an hour and a half. The next step is to let the antenna
-round finish, or to place the diodes during the first route so that one
-route serves both.
+No ECO database has been finished, so the finishing steps, the sign-off of
+``adm_slip`` in both variants (frozen check and goals included) and the
+project's own checks on the ECO's database have not been run. No figure of
+sign-off timing, IR, DRC or LVS exists for release 1.1. With the committed
+scripts, the next run of ``make eco_slip`` is expected to take about 45
+minutes to the routed database (slip6) plus the repair stage; the worst func
+setup path must be read before sign-off.

@@ -30,14 +30,20 @@ table on the database of run c3 and the ECO's own goals (no start cell moved,
 at most 1,000 cells added, at most 2,500 nets routed again).
 
 Release 1.1 is not signed off. Done: the patched bench passes all 12 runs,
-coverage and both mutant draws (CI, `runs/mutants_third.rst`); the ECO stage
-places and routes the patch clean (run slip2, 0 router violations after 27
-passes) but its antenna round did not converge, and run slip3, with the
-diodes making way as well, was still in that round (64 violations after eleven
-passes, falling) when the session ended. No timing, IR,
-DRC or LVS figure exists yet for release 1.1, and `make signoff` (which now
-rebuilds release 1.0's database, applies the ECO and signs off `adm_slip` in
-both variants) has not been run from a clean checkout.
+coverage and both mutant draws (CI, `runs/mutants_third.rst`). The ECO stage
+now runs to its end: in run slip6 it placed the patch with every start cell
+locked, judged antennas on the global routes (139 diodes), routed 1,443 nets
+again to 0 router violations in six passes and 0 antenna nets after three
+rounds, 44 minutes in all (`runs/eco_slip.rst`). Runs slip1 to slip5 had
+placed the gates of the new read mux into every free site of one spot between
+two SRAMs, and their routes took 27 to 43 passes or stalled; slip6 pads the new
+cells while they are legalized. Its repair stage was stopped on three faults, two of them fixed since (fill
+counted as new cells; split nets named as their buffers, which lost their
+parasitics); the third, a func setup slack of -6.75 ns at the slow corner
+on that database, has not been read yet. No sign-off of `adm_slip` has
+run, so no IR, DRC, LVS or sign-off timing figure exists for release 1.1, and
+`make signoff` (which rebuilds release 1.0's database, applies the ECO and
+signs off `adm_slip` in both variants) has not been run from a clean checkout.
 
 Seen and left open: after an underflow in the middle of a frame (the core
 stalling while the downstream port runs), the downstream TX port half restarts
