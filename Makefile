@@ -7,7 +7,7 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: eco_copy eco_synth eco_slip eco_slip_route eco_bench signoff_slip handoff_slip check_handoff_slip
+.PHONY: eco_copy eco_synth eco_slip eco_slip_route eco_bench
 .PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion check_handoff \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
@@ -70,7 +70,8 @@ eco_slip: eco_synth
 	  SLIP_ROUTE_OUT=$(slip_results)/5_3_fillcell.odb SLIP_RESULTS=$(slip_results) \
 	  openroad -no_init -exit -threads $(NUM_CORES) eco/slip_patch.tcl
 	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
-	ECO_LOCKED=1 $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
+	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
+	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
 	$(orfs) FLOW_VARIANT=slip do-finish do-gds
 
 # the patched copy's bench, as CI runs it

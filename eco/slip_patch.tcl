@@ -145,19 +145,42 @@ proc root_net { reference } {
 
 # places: every new cell at the mean of what it connects to, repeated so that
 # chains of new cells spread between their ends; clock, reset and nets of more
-# than 16 loads do not pull
+# than 16 loads do not pull. New nets are not connected yet, so the cells that
+# share one are found from the patch itself (run slip6 read them from the
+# unconnected nets, and 218 cells that touch only new nets stayed at the die
+# centre, up to 880 um from their logic).
+proc link_key { reference } {
+  switch [lindex $reference 0] {
+    new { return [lindex $reference 1] }
+    register { return "[odb_name [lindex $reference 1]]_q" }
+    default { return "" }
+  }
+}
 set anchors {}
 set links {}
+set members {}
+foreach cell $patch_cells {
+  lassign $cell kind name
+  if { $kind == "register" } {
+    set inst [find_inst $name]
+    dict lappend members "[odb_name $name]_q" $inst
+    dict lappend links $inst "[odb_name $name]_q"
+  }
+}
 dict for {inst pins} $new_cells {
   foreach pin $pins {
     set reference [lrange $pin 1 end]
-    set net [root_net $reference]
     if { [lindex $pin 0] in {CLK RESET_B} } {
       continue
     }
-    if { [lindex $reference 0] in {new register} } {
-      dict lappend links $inst $net
-    } elseif { [llength [tree_nets $net]] < 3 && [load_count $net] <= 16 } {
+    set key [link_key $reference]
+    if { $key != "" } {
+      dict lappend links $inst $key
+      dict lappend members $key $inst
+      continue
+    }
+    set net [root_net $reference]
+    if { [llength [tree_nets $net]] < 3 && [load_count $net] <= 16 } {
       set driver [net_driver $net]
       if { $driver != "NULL" } {
         dict lappend anchors $inst [location $driver]
@@ -165,11 +188,12 @@ dict for {inst pins} $new_cells {
     }
   }
 }
-set net_anchor {}
 foreach entry $patch_pins {
   lassign $entry name pin reference
-  set net [root_net $reference]
-  dict set net_anchor $net [location [find_inst $name]]
+  set key [link_key $reference]
+  if { $key != "" } {
+    dict lappend anchors_of_key $key [location [find_inst $name]]
+  }
 }
 set place {}
 set width [[$block getDieArea] dx]
@@ -177,26 +201,23 @@ set height [[$block getDieArea] dy]
 dict for {inst pins} $new_cells {
   dict set place $inst [list [expr { $width / 2.0 }] [expr { $height / 2.0 }]]
 }
-for { set round 0 } { $round < 50 } { incr round } {
+set unplaced {}
+foreach inst [dict keys $new_cells] {
+  dict set unplaced $inst 1
+}
+for { set round 0 } { $round < 100 } { incr round } {
+  set left {}
   dict for {inst pins} $new_cells {
     set points [expr { [dict exists $anchors $inst] ? [dict get $anchors $inst] : {} }]
-    foreach pin $pins {
-      set net [root_net [lrange $pin 1 end]]
-      if { [dict exists $net_anchor $net] } {
-        lappend points [dict get $net_anchor $net]
-      }
-    }
     if { [dict exists $links $inst] } {
-      foreach net [dict get $links $inst] {
-        foreach iterm [$net getITerms] {
-          set other [$iterm getInst]
-          if { $other != $inst && [dict exists $place $other] } {
+      foreach key [lsort -unique [dict get $links $inst]] {
+        if { [info exists anchors_of_key] && [dict exists $anchors_of_key $key] } {
+          lappend points {*}[dict get $anchors_of_key $key]
+        }
+        foreach other [lsort -unique [dict get $members $key]] {
+          if { $other != $inst && ![dict exists $unplaced $other] } {
             lappend points [dict get $place $other]
           }
-        }
-        set driver [net_driver $net]
-        if { $driver != "NULL" && $driver != $inst && [dict exists $place $driver] } {
-          lappend points [dict get $place $driver]
         }
       }
     }
@@ -204,8 +225,14 @@ for { set round 0 } { $round < 50 } { incr round } {
       set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
       set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
       dict set place $inst [list $x $y]
+    } else {
+      dict set left $inst 1
     }
   }
+  set unplaced $left
+}
+if { [dict size $unplaced] } {
+  utl::error FLW 922 "slip: [dict size $unplaced] new cells connect to nothing placed, [[lindex [dict keys $unplaced] 0] getName] first"
 }
 
 puts "slip: [dict size $new_cells] cells placed at their connections"

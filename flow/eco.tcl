@@ -136,7 +136,7 @@ if { [info exists ::env(ECO_LIST_ONLY)] } {
 
 # with ECO_LOCKED and nothing to repair, the database goes on as it came
 if { [info exists ::env(ECO_LOCKED)] && [llength $hold_ends] == 0 && [llength $slew_pins] == 0
-     && [llength $cap_pins] == 0 } {
+     && [llength $cap_pins] == 0 && [llength [find_timing_paths -path_delay max -slack_max 0.1]] == 0 } {
   puts "eco: nothing to repair"
   write_db $::env(ECO_OUT)
   exit
@@ -174,12 +174,61 @@ proc next_added { prefix } {
 # Cells on the paths that miss are sized up on the sign-off parasitics. No
 # buffer is added and no pin swapped, because a new or rewired net has no
 # extracted wire to be timed with.
-# With ECO_LOCKED no cell of the start may change, so there is no sizing and
-# the misses are only reported.
+# With ECO_LOCKED no cell of the start may move: a cell keeps a larger size
+# only where it fits at its own place, and paths that still miss get buffers
+# after their slowest stages (flow/eco_setup.tcl).
 report_worst_slack -max
-if { ![info exists ::env(ECO_LOCKED)] } {
-  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -skip_pin_swap -skip_size_down -skip_last_gasp -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_size_down -skip_last_gasp -repair_tns 100
+if { [info exists ::env(ECO_LOCKED)] } {
+  # the cells beside each place, by row
+  set row_cells {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "NONE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set core [$block getCoreArea]
+  set kept 0
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] == [[$inst getMaster] getName] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set fits [expr { [$box xMax] <= [$core xMax] }]
+    foreach other [dict get $row_cells [$box yMin]] {
+      lassign $other x0 x1 neighbour
+      if { $neighbour != $inst && $x0 < [$box xMax] && $x1 > [$box xMin] } {
+        set fits 0
+        break
+      }
+    }
+    if { $fits } {
+      incr kept
+    } else {
+      replace_cell [sta::find_instance $name] [dict get $masters_before $name]
+      incr undone
+    }
+  }
+  puts "eco: $kept cells sized up in place, $undone sizes undone for want of room"
+  report_worst_slack -max
+  source $project_dir/flow/eco_setup.tcl
+  set new_cells {}
+  if { [info exists ::env(ECO_NEW_CELLS)] } {
+    foreach file $::env(ECO_NEW_CELLS) {
+      set in [open $file]
+      foreach name [split [string trim [read $in]] "\n"] {
+        dict set new_cells $name 1
+      }
+      close $in
+    }
+  }
+  puts "eco: [eco_setup_repair 0.1 next_added $new_cells] setup buffers"
+} else {
   report_worst_slack -max
 }
 
@@ -256,14 +305,13 @@ foreach name $cap_pins {
 puts "eco: [llength $resized] drivers resized"
 puts "eco: $inserted cells added"
 
-# legal places and fill; with ECO_LOCKED, cells that neither are new nor
-# changed size keep their places
+# legal places and fill; with ECO_LOCKED, every cell of the start keeps its
+# place (one sized up only where it fits there)
 set locked {}
 if { [info exists ::env(ECO_LOCKED)] } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] in {PLACED FIRM} } {
+    if { [dict exists $masters_before $name] && [$inst getPlacementStatus] in {PLACED FIRM} } {
       dict set locked $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -302,8 +350,15 @@ foreach net [$block getNets] {
 # those nets are routed again too (eco/make_way.tcl).
 if { [info exists ::env(ECO_LOCKED)] } {
   source [file dirname [file dirname [file normalize [info script]]]]/eco/make_way.tcl
+  # new cells, and cells sized up at their places
   set added_insts [lmap inst [$block getInsts] {
-    if { [dict exists $masters_before [$inst getName]] || [string match "sg13g2_fill*" [[$inst getMaster] getName]] } { continue } else { set inst }
+    set name [$inst getName]
+    if { [string match "sg13g2_fill*" [[$inst getMaster] getName]]
+         || ([dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]) } {
+      continue
+    } else {
+      set inst
+    }
   }]
   set skip {}
   foreach net [$block getNets] {

@@ -213,10 +213,31 @@ Three faults showed there, and the stage was stopped before its route:
   lost those nets' parasitics. Fixed in ``eco/slip_patch.tcl``: the nets are
   named ``eco_slip_split_N_x``.
 - The func setup slack of -6.75 ns at the slow corner (release 1.0: +0.186 ns
-  at sign-off) is not explained yet: the path has not been read. The two RX
-  slip synchronizers' first stages miss hold in shift and capture mode, where
-  their inputs are ordinary shift-clock paths, and get delay cells as the
-  flops of release 1.0 did.
+  at sign-off). The two RX slip synchronizers' first stages miss hold in
+  shift and capture mode, where their inputs are ordinary shift-clock paths,
+  and get delay cells as the flops of release 1.0 did.
+
+The -6.75 ns path, read afterwards on slip6's database with its own
+extraction (``report_checks`` at the slow corner, func constraints), runs
+in ``clk_up`` from ``u_up_tx_fifo.rptr_q[1]`` through 13 new gates to
+``u_up_tx_fifo.rptr_q[4]``. Five of its nets carry 0.22 to 0.26 pF, which a
+``_1`` gate drives with slews of 2.8 to 4.8 ns::
+
+   eco_slip__116073_/Y (sg13g2_nor2_1)   fanout 3   0.258 pF   slew 3.290   delay 2.504
+   eco_slip__116077_/Y (sg13g2_nor3_1)   fanout 3   0.250 pF   slew 4.805   delay 3.924
+   eco_slip__116111_/Y (sg13g2_nand2_1)  fanout 3   0.219 pF   slew 2.883   delay 4.003
+
+Their loads stand at about (500, 1,200) um and at about (1,200, 850) um,
+which is the centre of the die. Measured from the mean place of what each
+new cell connects to, 218 of the 462 new cells of slip6 stand more than
+100 um away, the farthest 878 um. The cause is in the placement of the
+patch: each new cell went to the mean of the cells that share its nets, but
+the new nets were read from the database before they were connected, so a
+cell whose pins all touch other new cells found no point and kept its start
+place, the die centre. The second path (-4.34 ns, ``u_ul_remap.copying`` to
+``u_cfg.state[6]``) crosses the die twice for the same reason. Release 1.0's
+logic was not at fault, and the extraction's lost split nets were not on
+these paths.
 
 Not run yet
 -----------
