@@ -17,15 +17,17 @@ synth floorplan place cts grt route:
 
 # last repairs on the routed database, timed against the sign-off extraction;
 # make final and make gds then finish from its 5_route.odb
+ECO_START ?= $(results)/5_3_fillcell.odb
+eco_start_spef = $(basename $(ECO_START)).spef
 eco:
-	EXTRACT_ODB=$(results)/5_3_fillcell.odb EXTRACT_SPEF=$(results)/5_3_fillcell.spef \
+	EXTRACT_ODB=$(ECO_START) EXTRACT_SPEF=$(eco_start_spef) \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
 	for mode in shift capture; do \
-	  ECO_IN=$(results)/5_3_fillcell.odb ECO_SPEF=$(results)/5_3_fillcell.spef ECO_OUT=$(results)/5_route.odb \
+	  ECO_IN=$(ECO_START) ECO_SPEF=$(eco_start_spef) ECO_OUT=$(results)/5_route.odb \
 	    ECO_SDC=constraints/$$mode.sdc ECO_HOLD_OUT=$(results)/eco_hold_$$mode.txt \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl || exit 1; \
 	done
-	ECO_IN=$(results)/5_3_fillcell.odb ECO_SPEF=$(results)/5_3_fillcell.spef ECO_OUT=$(results)/5_route.odb \
+	ECO_IN=$(ECO_START) ECO_SPEF=$(eco_start_spef) ECO_OUT=$(results)/5_route.odb \
 	  ECO_HOLD_LISTS="$(results)/eco_hold_shift.txt $(results)/eco_hold_capture.txt" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl
 
@@ -72,6 +74,12 @@ eco_slip: eco_synth
 	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
 	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
 	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
+	# a second pass times the first pass's buffers and sizes on their own
+	# extraction (run slip8 left setup misses that the first pass's estimate
+	# took as repaired); it changes nothing where nothing misses
+	mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco1.odb
+	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
+	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco1.odb
 	$(orfs) FLOW_VARIANT=slip do-finish do-gds
 
 # the patched copy's bench, as CI runs it

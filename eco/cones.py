@@ -1,19 +1,30 @@
 #!/usr/bin/env python3
 # usage: cones.py OLD.v NEW.v LIBERTY... --tcl PATCH.tcl --report REPORT.txt
 #
-# Both netlists are simulated on the same random values of the ports and of
-# the register and SRAM outputs, which keep their names through synthesis.
-# A register or SRAM whose inputs change, and every new register, take the
-# cone of its inputs from the new netlist. The cone ends at ports, registers
-# and nets whose values equal a net of the old netlist, which is then reused
-# through the old gate pin that drives it (gate and net names of the final
-# database are not those of either netlist). Equivalence is proved later at
-# sign-off, so a cone that ends too early shows there.
+# Registers, SRAMs and the cells that the RTL places by name (clock muxes)
+# keep their names through synthesis, so both netlists are cut at them into
+# combinational logic between the ports and their pins. Yosys proves, pin by pin, which register and SRAM inputs
+# compute the same function in both (equiv_simple on the cut netlists); a
+# register or SRAM input that is not proved equal, and every input of a new
+# register, takes its cone from the new netlist. A cone ends only at ports,
+# constants and register or SRAM outputs, which are reused by name. Both
+# netlists are also simulated on the same random values, and a pin that the
+# simulation finds different but the proof finds equal stops the script.
+#
+# Run slip7 picked the changed inputs by the random values alone and reused
+# inner nets whose random values matched: 5 registers of the configuration
+# block (u_cfg.state[2], state[3], job_status[0], job_status[1], read_data[3])
+# then differed from the patched RTL in the sign-off's equivalence check,
+# because 65,536 random states seldom hold one valid one-hot state together
+# with the new register's address.
 
 import argparse
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 PATTERNS = 1 << 16
@@ -112,8 +123,12 @@ class Netlist:
         return bool(BUFFER.match(master)) and "X" in pins and "A" in pins
 
     def is_sequential(self, name):
+        """registers, SRAMs, and cells that the RTL places by name (the clock
+        muxes), which keep their names through synthesis like registers do:
+        the netlists are cut at all of them"""
         master = self.cells[name][0]
-        return self.library[master]["sequential"] or master.startswith("RM_IHPSG13")
+        return (self.library[master]["sequential"] or master.startswith("RM_IHPSG13")
+                or not re.match(r"^_\d+_$", name))
 
     def root(self, net):
         for _ in range(1000):
@@ -174,6 +189,106 @@ class Netlist:
         return values
 
 
+def cut_name(text):
+    """a Verilog escaped identifier"""
+    return "\\" + text.replace(" ", "|") + " "
+
+
+def cut_ports(netlist):
+    """inputs {net: name} and outputs {name: net} of the netlist cut at its
+    registers and SRAMs: their outputs become inputs named R:key/pin, their
+    inputs outputs named D:key/pin; ports keep their names (outputs O:port)"""
+    inputs, outputs = {}, {}
+    for port in sorted(netlist.inputs):
+        inputs[port] = cut_name(port)
+    for name, (master, pins) in netlist.cells.items():
+        if netlist.is_buffer(name) or not netlist.is_sequential(name):
+            continue
+        key = netlist.register_key(name)
+        for pin, net in sorted(pins.items()):
+            if netlist.is_output(master, pin):
+                inputs.setdefault(netlist.root(net), cut_name(f"R:{key}/{pin}"))
+            else:
+                outputs[cut_name(f"D:{key}/{pin}")] = net
+    for port in sorted(netlist.outputs):
+        outputs[cut_name(f"O:{port}")] = port
+    return inputs, outputs
+
+
+def write_cut(netlist, path, module, all_inputs, all_outputs):
+    """the netlist cut as cut_ports says, with the ports of both netlists
+    (an output that this one lacks is tied to 0); every inner net gets a name
+    that Yosys hides"""
+    inputs, outputs = cut_ports(netlist)
+    names = dict(inputs)
+    hidden = 0
+
+    def name_of(net):
+        nonlocal hidden
+        net = netlist.root(net)
+        if net in ("1'b0", "1'b1"):
+            return net
+        if net not in names:
+            hidden += 1
+            names[net] = f"_h{hidden}_"
+        return names[net]
+
+    cells = []
+    for index, (name, (master, pins)) in enumerate(netlist.cells.items()):
+        if netlist.is_buffer(name) or netlist.is_sequential(name):
+            continue
+        connections = ", ".join(f".{pin}({name_of(net)})" for pin, net in sorted(pins.items()))
+        cells.append(f"  {master} _c{index}_ ({connections});")
+    zero = "1'b0"
+    assigns = [f"  assign {output} = {name_of(outputs[output]) if output in outputs else zero};"
+               for output in all_outputs]
+    with open(path, "w") as out:
+        out.write(f"module {module} ({', '.join(all_inputs + all_outputs)});\n")
+        out.writelines(f"  input {name};\n" for name in all_inputs)
+        out.writelines(f"  output {name};\n" for name in all_outputs)
+        out.writelines(f"  wire {name};\n" for name in sorted(set(names.values()) - set(inputs.values())))
+        out.write("\n".join(cells + assigns) + "\nendmodule\n")
+
+
+def unproven(old, new, liberty):
+    """names (D:key/pin, O:port) of the outputs of the cut netlists that Yosys
+    does not prove equal"""
+    with tempfile.TemporaryDirectory() as folder:
+        all_inputs, all_outputs = [], []
+        for netlist in (old, new):
+            inputs, outputs = cut_ports(netlist)
+            all_inputs += [name for name in inputs.values() if name not in all_inputs]
+            all_outputs += [name for name in outputs if name not in all_outputs]
+        write_cut(old, os.path.join(folder, "gold.v"), "gold", all_inputs, all_outputs)
+        write_cut(new, os.path.join(folder, "gate.v"), "gate", all_inputs, all_outputs)
+        script = os.path.join(folder, "equiv.ys")
+        with open(script, "w") as out:
+            for path in liberty:
+                flag = "-lib " if re.search(r"RM_IHPSG13", os.path.basename(path)) else ""
+                out.write(f"read_liberty {flag}-ignore_miss_func {path}\n")
+            out.write(f"read_verilog {folder}/gold.v\nread_verilog {folder}/gate.v\n"
+                      "flatten gold gate\nrename -hide w:_*\n"
+                      "equiv_make gold gate equiv\nhierarchy -top equiv\n"
+                      "equiv_simple\nequiv_status\n")
+        log = os.path.join(folder, "equiv.log")
+        result = subprocess.run(["yosys", "-q", "-l", log, script], stdout=subprocess.DEVNULL,
+                                stderr=subprocess.PIPE, text=True)
+        text = open(log).read() if os.path.exists(log) else ""
+        if result.returncode != 0 or "equiv_status" not in text and "EQUIV_STATUS" not in text:
+            sys.exit(f"cones: the Yosys proof did not run: {result.stderr.strip()[-400:]}")
+        names = set()
+        for line in text.splitlines():
+            match = re.match(r"\s*Unproven \$equiv .*?: \\(\S+)_gold \\", line)
+            if match:
+                names.add(match.group(1).replace("|", " "))
+        match = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
+                          text, re.S)
+        if not match or int(match.group(3)) != len(names):
+            sys.exit(f"cones: the Yosys proof status was not read ({len(names)} unproven names parsed)")
+        print(f"cones: {match.group(1)} points compared, {match.group(2)} proved equal, {match.group(3)} not")
+        return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
@@ -198,27 +313,28 @@ def main():
 
     old_values = old.simulate(values_of)
     new_values = new.simulate(values_of)
-
-    # old nets by value; nets that are nearly constant stay out, since their
-    # values say little about their function
-    by_value = {}
-    for net, value in old_values.items():
-        ones = bin(value).count("1")
-        if PATTERNS // 64 < ones < PATTERNS - PATTERNS // 64 or net in ("1'b0", "1'b1"):
-            by_value.setdefault(value, net)
-
-    def reused(net):
-        value = new_values[net]
-        if net in ("1'b0", "1'b1"):
-            return net
-        if net in new.inputs and net in old.inputs:
-            return net
-        old_net = by_value.get(value)
-        return old_net
+    different = unproven(old, new, args.liberty)
 
     # registers and macros whose inputs changed, and new registers
     old_registers = old.registers()
     new_registers = new.registers()
+
+    # a net of the new netlist that the old one has too: a port, a constant,
+    # or an output of a register or SRAM that both have
+    def reused(net):
+        if net in ("1'b0", "1'b1"):
+            return net
+        if net in new.inputs and net in old.inputs:
+            return net
+        if net in new.driver:
+            cell, pin = new.driver[net]
+            key = new.register_key(cell) if new.is_sequential(cell) else None
+            if key in old_registers:
+                old_pins = old.cells[old_registers[key]][1]
+                if pin in old_pins:
+                    return old.root(old_pins[pin])
+        return None
+
     removed = sorted(set(old_registers) - set(new_registers))
     if removed:
         sys.exit(f"cones: registers removed: {' '.join(removed)}")
@@ -232,10 +348,14 @@ def main():
             sys.exit(f"cones: {name} is {old.cells[old_name][0]} before and {new.cells[name][0]} after")
         old_inputs = old.inputs_of(old_name)
         for pin, net in sorted(new.inputs_of(name).items()):
-            if new_values[net] != old_values.get(old_inputs.get(pin)):
+            simulated = new_values[net] != old_values.get(old_inputs.get(pin))
+            proved = f"D:{key}/{pin}" not in different
+            if simulated and proved:
+                sys.exit(f"cones: {name}/{pin} differs in simulation but is proved equal")
+            if not proved:
                 rewired.append((old_name, pin, net))
     for port in sorted(new.outputs):
-        if port not in old.outputs or new_values[new.root(port)] != old_values[old.root(port)]:
+        if port not in old.outputs or f"O:{port}" in different:
             sys.exit(f"cones: output {port} changed, which this patch does not handle")
 
     # cones

@@ -213,8 +213,8 @@ give the tool's lines, the cause and the fix.
    * - ``slip6``
      - as slip5, new cells padded by two sites while legalized
      - routed clean; repair stage stopped (fill counted as new cells)
-     - -6.75 func (make eco, sign-off extraction, 18 nets without parasitics; path not read)
-     - not read
+     - -6.75 func (make eco, sign-off extraction): 218 new cells left at the die centre by the patch's placement
+     - -37.54 func
      - -0.270 shift (u_up_rx_fifo slip synchronizer first stage, before repair)
      - 0 (incremental)
      - 0 router violations after six passes, 0 antenna nets after three rounds

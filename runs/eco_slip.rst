@@ -239,6 +239,97 @@ place, the die centre. The second path (-4.34 ns, ``u_ul_remap.copying`` to
 logic was not at fault, and the extraction's lost split nets were not on
 these paths.
 
+Run slip7
+---------
+
+Run ``slip7`` (commit 047dfdc) places each new cell by the cells that share
+its nets in the patch itself, and stops if any cell is left without a place.
+Measured as for slip6, no new cell stands more than 160 um from the mean of
+its connections (slip6: 218 cells beyond 100 um). The antenna step on the
+global routes found 9 nets and placed 32 diodes (slip6: 139); 1,413 nets were
+routed again before the detailed route, which went::
+
+   5418 859 706 146 44 27 19 19 3 3 0
+
+in eleven passes, and ``check_antennas`` then found 0 nets. Patch, placement
+and route took 21 minutes.
+
+The repair stage on slip7's extraction listed::
+
+   eco: 2 hold endpoints in constraints/shift.sdc
+   eco: 2 hold endpoints in constraints/capture.sdc
+   eco: 4 hold endpoints, 2 slew pins, 8 capacitance pins
+   worst slack max -1.08
+
+The three worst func paths (-1.08, -0.54, -0.24 ns at the slow corner) end
+at ``u_cfg.read_data[3:0]``: the new read mux gathers the bits of every
+register of the configuration block, and its gates are strung over about
+500 um between those registers and ``u_cfg.read_data``; single-strength
+gates drive nets of up to 0.094 pF there (``eco_slip__153377_``, a
+``nand4_1``, 1.70 ns). The fourth and fifth end at inputs of SRAM
+``u_tul1`` (-0.065 ns at ``A_MEN``, -0.046 ns at ``A_WEN``) on logic of
+release 1.0 alone, which met with +0.357 and +0.355 ns on release 1.0's
+final database (same extraction): the read mux taps outputs of registers
+such as ``u_cfg.u_regs.ul_offset_q[1]``, and the new loads and their wire
+made those nets slower (its clock-to-output went from 0.442 to 0.613 ns).
+
+The ``ECO_LOCKED`` branch of ``flow/eco.tcl`` had no setup repair until
+then. It now sizes cells up where the larger cell fits at its own place
+(6 kept, 12 undone for want of room; 4 of the 6 are cells of release 1.0,
+sized in place), and puts buffers on what still misses (``flow/eco_setup.tcl``):
+a ``buf_4`` after the slowest stages of the three read mux paths, and on the
+SRAM path the new loads of the two tapped nets behind a ``buf_2`` of their
+own plus one ``buf_4``::
+
+   eco: 6 cells sized up in place, 12 sizes undone for want of room
+   worst slack max -0.78
+   eco: setup -0.779 ns at u_cfg.read_data[3]$_DFFE_PN0P_/D: buffer after eco_slip__153377_/Y (sg13g2_nand4_1, stage 1.730 ns)
+   eco: setup -0.073 ns at u_tul1.u_macro/A_MEN: 1 new loads of u_cfg.u_regs.ul_offset_q[1]$_DFF_PN0_/Q behind a buffer
+   eco: 6 setup buffers
+   eco: hold at u_up_rx_fifo.g_core_read.u_sync_slip.stage1_q$_DFF_PN0_/D (-1.067876 ns), 5 delay cells
+   eco: hold at u_dn_rx_fifo.g_core_read.u_sync_slip.stage1_q$_DFF_PN0_/D (-0.618464 ns), 3 delay cells
+   eco: 24 cells added
+   eco: 47 nets routed again
+
+The route of those 47 nets went 1059 161 132 0; 2 antenna nets took 5
+diodes, and the route after them went to 0. Against release 1.0's final
+database, slip7's ``6_final.odb`` has 523 cells more (438 gates and buffers
+of the patch, 24 flops, 37 diodes, 24 cells of the repair stage), none
+removed, none moved, and 4 cells of release 1.0 sized up in place. Its own
+extraction gave a func setup slack of +0.147 ns at the slow corner
+(``u_dl_remap.store_addr[7]``, logic of release 1.0). The routed picture
+(``runs/eco_slip7_layout.png``, new cells red, their nets black;
+``runs/eco_slip7_mux.png``, 350 by 350 um around the read mux) shows the
+mux spread below SRAM ``u_tdl0`` with no packed spot, and long nets of the
+new mux that reach registers all over the configuration block.
+
+Sign-off of slip7 (both variants, from the project's checkout) passed the
+slack, electrical, frozen, routing, antenna, LVS, IR and power groups, and
+failed three::
+
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 5 of 10599 registers' next states differ from the synthesised netlist: u_cfg.job_status[0], u_cfg.job_status[1], u_cfg.read_data[3], u_cfg.state[2], u_cfg.state[3]
+   FAIL  gatesim      22 of 24 items passed
+           fail final/test=config: fails from seed1, seed2, seed3, ones: BENCH FAIL (1 errors), after: error: 316667.8 ns: unexpected acknowledgement a090 7400 0000; expected ack     hop 0 op 8 seq 30 commit 0 status 2 hfn 0 data 0000 / none
+           fail final/test=slip: fails from seed1, seed2, seed3, ones: BENCH FAIL (26 errors), after: error: 199231.1 ns: unexpected acknowledgement a090 2400 0000; expected none / none
+   FAIL  rtl          3 of 6 items passed
+           fail registers: 1825 of 10601 registers' next states differ from the RTL: u_cfg.read_data[3], u_dn_tx_fifo.u_sync_wptr.stage2_q[0], ...
+
+The patch itself was wrong. ``eco/cones.py`` picked the register inputs that
+change by random values alone, and reused any inner net of release 1.0
+whose 65,536 random values matched a net of the patched netlist. The
+configuration block's state machine is one-hot and its registers are
+decoded by address, so random states seldom hold one valid state together
+with the new register's address: ``u_cfg.state[2]``, ``state[3]`` and
+``job_status[0]`` were not taken, and ``read_data[3]`` and ``job_status[1]``
+were taken but built on reused nets that differ at that address. The
+script now proves which register and SRAM inputs change (Yosys
+``equiv_simple`` on both netlists cut at their registers and SRAMs, 33,953
+points, 93 not proved equal, 177 s), and reuses only ports, constants and
+register or SRAM outputs. Its list holds the 5 registers above. The rtl
+check's 1,825 registers were not read further; they are judged again on the
+next run.
+
 Not run yet
 -----------
 
