@@ -74,12 +74,17 @@ eco_slip: eco_synth
 	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
 	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
 	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
-	# a second pass times the first pass's buffers and sizes on their own
-	# extraction (run slip8 left setup misses that the first pass's estimate
-	# took as repaired); it changes nothing where nothing misses
-	mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco1.odb
-	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
-	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco1.odb
+	# up to two more passes, each timing the last one's buffers and sizes on
+	# their own extraction (in run slip8 each pass left the next branch of the
+	# read mux missing); they stop when nothing is left to repair
+	for pass in 1 2; do \
+	  mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco$$pass.odb || exit 1; \
+	  ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
+	    $(MAKE) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco$$pass.odb \
+	    > $(slip_results)/eco_pass$$pass.log 2>&1 || { cat $(slip_results)/eco_pass$$pass.log; exit 1; }; \
+	  cat $(slip_results)/eco_pass$$pass.log; \
+	  if grep -q "eco: nothing to repair" $(slip_results)/eco_pass$$pass.log; then break; fi; \
+	done
 	$(orfs) FLOW_VARIANT=slip do-finish do-gds
 
 # the patched copy's bench, as CI runs it

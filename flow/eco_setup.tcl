@@ -71,8 +71,13 @@ proc eco_setup_taps { path new_cells } {
 proc eco_setup_repair { margin name_proc new_cells } {
   set chosen {}
   set isolated {}
-  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-  puts "eco: [llength $paths] endpoints miss setup by the margin of $margin ns"
+  # up to 20 paths an endpoint: a mux deep in new gates has a path through
+  # each of its branches, and one pass that took only the worst path of each
+  # endpoint left the next branch missing (run slip8)
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 20 \
+               -unique_paths_to_endpoint -sort_by_slack]
+  set endpoints [lsort -unique [lmap path $paths { get_full_name [get_property $path endpoint] }]]
+  puts "eco: [llength $endpoints] endpoints miss setup by the margin of $margin ns, [llength $paths] paths"
   foreach path $paths {
     set need [expr { $margin - [get_property $path slack] }]
     set endpoint [get_full_name [get_property $path endpoint]]

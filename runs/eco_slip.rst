@@ -330,6 +330,61 @@ register or SRAM outputs. Its list holds the 5 registers above. The rtl
 check's 1,825 registers were not read further; they are judged again on the
 next run.
 
+Run slip8
+---------
+
+Run ``slip8`` (commit 1f17df5) is the proved patch: ``eco/cones.py``
+compared 33,989 points of the two netlists cut at their registers, SRAMs and
+clock muxes, proved 33,896 equal and took the inputs of the other 93, 21
+pins of 21 registers of release 1.0 among them (the 18 of slip7 and
+``u_cfg.state[2]``, ``state[3]``, ``job_status[0]``). With reuse limited to
+ports, constants and register outputs, the patch is 688 gates, 24 flops
+and 15 split buffers (slip7: 420 gates). 712 cells were placed at their
+connections, 79 diodes went in on the global routes, and 1,871 nets were
+routed again before the detailed route, which went::
+
+   6686 1186 949 459 187 126 26 0
+
+in eight passes; one antenna round (5 nets, 6 diodes) went 212 11 4 0.
+
+Its repair stage had the same form as slip7's, with more to do::
+
+   eco: 4 hold endpoints, 2 slew pins, 13 capacitance pins
+   worst slack max -3.07
+   eco: 30 cells sized up in place, 18 sizes undone for want of room
+   worst slack max -2.40
+   eco: 27 endpoints miss setup by the margin of 0.1 ns
+   eco: setup -2.404 ns at u_dn_tx_fifo.wr_slip_q$_DFF_PN0_/RESET_B: buffer after eco_slip__117389_/Y (sg13g2_o21ai_1, stage 5.401 ns)
+   eco: setup -2.316 ns at u_cfg.read_data[3]$_DFFE_PN0P_/D: buffer after eco_slip__089915_/Y (sg13g2_nor4_1, stage 2.763 ns)
+   eco: 5 setup buffers
+   eco: 27 cells added
+
+The reset path of the new flop ``u_dn_tx_fifo.wr_slip_q`` (a copy of the
+reset logic, one ``o21ai_1`` driving the clear of the new flops) was
+repaired, but the own extraction of its result still gave -1.60 ns at
+``u_cfg.read_data[3]``: the pass had buffered the slowest stages of the worst
+path of each endpoint, and the next branch of the read mux, through
+``eco_slip__153377_`` (``nand4_1``, 0.100 pF, 1.72 ns), then led. A second
+pass on its own extraction (sized 2 cells, 5 buffers) left -0.46 ns at
+``read_data[1]``, -0.16 ns at ``read_data[0]`` and -0.15 ns at
+``read_data[2]``, each again on another branch. The repair now takes up to
+20 paths an endpoint in one pass, and ``make eco_slip`` runs up to three
+passes, stopping when one finds nothing to repair. The third pass found 3
+endpoints and 32 paths and put one ``buf_4`` on each of the three stages
+that carry them::
+
+   eco: 3 endpoints miss setup by the margin of 0.1 ns, 32 paths
+   eco: setup -0.461 ns at u_cfg.read_data[1]$_DFFE_PN0P_/D: buffer after eco_slip__153594_/Y (sg13g2_nand4_1, stage 1.614 ns)
+   eco: setup -0.158 ns at u_cfg.read_data[0]$_DFFE_PN0P_/D: buffer after eco_slip__153699_/Y (sg13g2_nand3_1, stage 1.224 ns)
+   eco: setup -0.150 ns at u_cfg.read_data[2]$_DFFE_PN0P_/D: buffer after eco_slip__153402_/Y (sg13g2_nand4_1, stage 1.435 ns)
+
+The passes of this run were started by hand in the order that the Makefile
+now runs them (the first from ``make eco_slip``, the second and third on
+the saved database of the pass before), and its first two passes took one
+path an endpoint. The committed ``make eco_slip`` takes 20 from the first
+pass on, so it does not repeat slip8 cell for cell; its loop has not yet run
+end to end.
+
 Not run yet
 -----------
 

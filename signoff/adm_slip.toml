@@ -22,10 +22,15 @@ scheme = "synchroniser"
 from = ["u_*_rx_fifo.*slip_toggle_q", "u_up_tx_fifo.*restart_toggle_q"]
 reason = "toggles: a slip of an RX FIFO on the port clock, and an underflow of the upstream TX port half, each taken into the core through a two-flop synchronizer"
 
-# the ECO's own targets. The patch is about 500 cells: 420 gates and 24 flops
-# from the cone copy, some twenty buffers that keep nets within the fanout
-# limit, and the hold and slew cells of the repair. It makes about 600 nets and
-# touches as many, so 2,500 leaves room for the repair's rerouting.
+# the ECO's own targets. The patch is about 750 cells: 712 gates and 24 flops
+# from the proved cones (eco/cones.py, run slip8; its first estimate of about
+# 500 came from cones that reused inner nets and were wrong), some twenty
+# buffers that keep nets within the fanout limit, and the cells of the repair
+# stage; diodes are not counted. The nets routed again are those the patch
+# makes (about 700), those whose pins it changes and those that cross its
+# cells or diodes: 1,871 by the script's count in run slip8, and sign-off
+# counted 1.38 times the script's figure in run slip7 (2,019 for 1,461). The
+# bound was 2,500 for the first patch and is 3,500 for this one.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -36,4 +41,4 @@ max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 3500
