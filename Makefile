@@ -24,11 +24,12 @@ eco:
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
 	for mode in shift capture; do \
 	  ECO_IN=$(ECO_START) ECO_SPEF=$(eco_start_spef) ECO_OUT=$(results)/5_route.odb \
-	    ECO_SDC=constraints/$$mode.sdc ECO_HOLD_OUT=$(results)/eco_hold_$$mode.txt \
+	    ECO_SDC=constraints/$$mode.sdc ECO_HOLD_OUT=$(results)/eco_hold_$$mode.txt ECO_SLEW_OUT=$(results)/eco_slew_$$mode.txt \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl || exit 1; \
 	done
 	ECO_IN=$(ECO_START) ECO_SPEF=$(eco_start_spef) ECO_OUT=$(results)/5_route.odb \
 	  ECO_HOLD_LISTS="$(results)/eco_hold_shift.txt $(results)/eco_hold_capture.txt" \
+	  ECO_SLEW_LISTS="$(results)/eco_slew_shift.txt $(results)/eco_slew_capture.txt" \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl
 
 final:
@@ -74,10 +75,10 @@ eco_slip: eco_synth
 	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
 	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
 	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
-	# up to two more passes, each timing the last one's buffers and sizes on
+	# up to five more passes, each timing the last one's buffers and sizes on
 	# their own extraction (in run slip8 each pass left the next branch of the
 	# read mux missing); they stop when nothing is left to repair
-	for pass in 1 2; do \
+	for pass in 1 2 3 4 5; do \
 	  mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco$$pass.odb || exit 1; \
 	  ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
 	    $(MAKE) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco$$pass.odb \

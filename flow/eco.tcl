@@ -42,6 +42,50 @@ proc pin_center { pin } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
 }
 
+# the ECO's cells (ECO_NEW_CELLS), and input pins on their nets whose slew
+# is over 2.25 ns, 90% of sign-off's limit of 2.507 ns: the nets routed again
+# can only get longer, and a reset gate that the patch copied reached
+# 2.694 ns at sign-off of run slip8. The liberty views give no limit on
+# input pins, so the pins are read one by one.
+set eco_cells {}
+if { [info exists ::env(ECO_NEW_CELLS)] } {
+  foreach file $::env(ECO_NEW_CELLS) {
+    set in [open $file]
+    foreach name [split [string trim [read $in]] "\n"] {
+      dict set eco_cells $name 1
+    }
+    close $in
+  }
+}
+proc eco_slow_pins {} {
+  set names {}
+  set seen {}
+  foreach name [dict keys $::eco_cells] {
+    set inst [$::block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set pin [sta::find_pin $pin_name]
+        if { $pin != "NULL" && [get_property $pin slew_max] > 2.25 } {
+          lappend names [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # misses
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 500 -endpoint_path_count 1] {
@@ -59,6 +103,14 @@ if { [info exists ::env(ECO_HOLD_OUT)] } {
   }
   close $out
   puts "eco: [llength $hold_ends] hold endpoints in $mode_sdc"
+  # with ECO_LOCKED, slews over 90% of the limit in this mode too: a reset
+  # gate that the patch copied reached 2.694 ns in shift and capture mode
+  # only (sign-off of run slip8)
+  if { [info exists ::env(ECO_LOCKED)] && [info exists ::env(ECO_SLEW_OUT)] } {
+    set out [open $::env(ECO_SLEW_OUT) w]
+    puts $out [join [eco_slow_pins] "\n"]
+    close $out
+  }
   exit
 }
 if { [info exists ::env(ECO_HOLD_LISTS)] } {
@@ -88,6 +140,24 @@ foreach scene {slow typ fast} {
       }
     }
   }
+}
+
+# with ECO_LOCKED, the ECO's slow pins in this mode and in the test modes
+if { [info exists ::env(ECO_LOCKED)] } {
+  set slow [eco_slow_pins]
+  if { [info exists ::env(ECO_SLEW_LISTS)] } {
+    foreach file $::env(ECO_SLEW_LISTS) {
+      set in [open $file]
+      lappend slow {*}[split [string trim [read $in]] "\n"]
+      close $in
+    }
+  }
+  foreach name [lsort -unique $slow] {
+    if { $name != "" && $name ni $slew_pins } {
+      lappend slew_pins $name
+    }
+  }
+  puts "eco: [llength [lsort -unique $slow]] pins of the ECO's nets over 2.25 ns"
 }
 
 # SRAM inputs within 0.1 ns of the slow corner's 0.6 ns count as misses too,
@@ -127,7 +197,45 @@ foreach net [get_nets *] {
   }
 }
 
-puts "eco: [llength $hold_ends] hold endpoints, [llength $slew_pins] slew pins, [llength $cap_pins] capacitance pins"
+# fanout: with ECO_LOCKED, a data net of more than 8 loads whose driver is a
+# cell of the ECO (a gate that the patch copies with all its loads, or a load
+# buffer of an earlier pass that took a whole net); sign-off of run slip8
+# found 5 such drivers, up to 21 loads
+set fanout_nets {}
+if { [info exists ::env(ECO_LOCKED)] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { [llength $loads] <= 8 || $driver == "" } {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if { ![dict exists $eco_cells $driver_name] && ![string match "eco_*" $driver_name] } {
+      continue
+    }
+    set sta_pin [sta::find_pin "$driver_name/[[$driver getMTerm] getName]"]
+    if { $sta_pin == "NULL" || [get_property $sta_pin is_clock] } {
+      continue
+    }
+    if { [llength $loads] > 64 } {
+      puts "eco: fanout of [$net getName] ([llength $loads] loads) left"
+      continue
+    }
+    lappend fanout_nets [list $net $loads]
+  }
+}
+
+puts "eco: [llength $hold_ends] hold endpoints, [llength $slew_pins] slew pins, [llength $cap_pins] capacitance pins, [llength $fanout_nets] nets over the fanout limit"
 if { [info exists ::env(ECO_LIST_ONLY)] } {
   puts "eco: slew at $slew_pins"
   puts "eco: capacitance at $cap_pins"
@@ -136,7 +244,8 @@ if { [info exists ::env(ECO_LIST_ONLY)] } {
 
 # with ECO_LOCKED and nothing to repair, the database goes on as it came
 if { [info exists ::env(ECO_LOCKED)] && [llength $hold_ends] == 0 && [llength $slew_pins] == 0
-     && [llength $cap_pins] == 0 && [llength [find_timing_paths -path_delay max -slack_max 0.1]] == 0 } {
+     && [llength $cap_pins] == 0 && [llength $fanout_nets] == 0
+     && [llength [find_timing_paths -path_delay max -slack_max 0.1]] == 0 } {
   puts "eco: nothing to repair"
   write_db $::env(ECO_OUT)
   exit
@@ -260,6 +369,8 @@ foreach end [lsort -real -index 1 $hold_ends] {
 # and a buffer next to the pin where the pin is an SRAM's or, with
 # ECO_LOCKED, any pin
 set resized {}
+set slew_nets {}
+set fanout_names [lmap entry $fanout_nets { [lindex $entry 0] getName }]
 foreach name $slew_pins {
   set pin [sta::find_pin $name]
   if { $pin == "NULL" || [get_property $pin direction] != "input" } {
@@ -276,7 +387,19 @@ foreach name $slew_pins {
       lappend resized [get_full_name $inst]
     }
   }
-  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [info exists ::env(ECO_LOCKED)] } {
+  if { [info exists ::env(ECO_LOCKED)] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    # with ECO_LOCKED a weak driver of a long net (a copied gate) gets a
+    # buffer next to it that takes the whole net, since one at the pin would
+    # see the same slow edge; a net split for fanout below is left to that
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set net_name [get_full_name $net]
+    if { [llength $drivers] != 1 || $net_name in $slew_nets || $net_name in $fanout_names } {
+      continue
+    }
+    lappend slew_nets $net_name
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+      -buffer_name eco_slew_[next_added eco_slew] -net_name eco_slew_$added -location [pin_center [lindex $drivers 0]]
+  } elseif { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [info exists ::env(ECO_LOCKED)] } {
     insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_4 \
       -buffer_name eco_slew_[next_added eco_slew] -net_name eco_slew_$added -location [pin_center $pin]
   }
@@ -291,6 +414,10 @@ foreach name $cap_pins {
     puts "eco: capacitance at $name left"
     continue
   }
+  # a net split for fanout below gets its load divided there
+  if { [get_full_name [get_nets -of_objects $pin]] in $fanout_names } {
+    continue
+  }
   set inst [get_cells -of_objects $pin]
   if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} [get_property $inst ref_name] -> kind] && ![info exists ::env(ECO_LOCKED)] } {
     if { [get_full_name $inst] ni $resized } {
@@ -301,6 +428,30 @@ foreach name $cap_pins {
   }
   insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
     -buffer_name eco_load_[next_added eco_load] -net_name eco_load_$added -location [pin_center $pin]
+}
+# fanout: the nets listed above have their loads split by place into groups
+# of at most 8, each behind a buffer at the group's centre
+if { [info exists ::env(ECO_LOCKED)] } {
+  foreach entry $fanout_nets {
+    lassign $entry net loads
+    # order the loads along the longer side of their box, then cut in groups
+    set places [lmap iterm $loads { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set places [lsort -integer -index $axis $places]
+    set groups [expr { int(ceil([llength $places] / 8.0)) }]
+    set size [expr { int(ceil([llength $places] / double($groups))) }]
+    for { set first 0 } { $first < [llength $places] } { incr first $size } {
+      set group [lrange $places $first [expr { $first + $size - 1 }]]
+      set x [expr { [tcl::mathop::+ {*}[lmap place $group { lindex $place 1 }]] / [llength $group] / double($dbu) }]
+      set y [expr { [tcl::mathop::+ {*}[lmap place $group { lindex $place 2 }]] / [llength $group] / double($dbu) }]
+      set pins [lmap place $group { sta::find_pin "[[[lindex $place 0] getInst] getName]/[[[lindex $place 0] getMTerm] getName]" }]
+      insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell sg13g2_buf_2 \
+        -buffer_name eco_fanout_[next_added eco_fanout] -net_name eco_fanout_$added -location [list $x $y]
+    }
+    puts "eco: fanout of [$net getName] ([llength $loads] loads) split in $groups groups"
+  }
 }
 puts "eco: [llength $resized] drivers resized"
 puts "eco: $inserted cells added"

@@ -220,6 +220,26 @@ give the tool's lines, the cause and the fix.
      - 0 router violations after six passes, 0 antenna nets after three rounds
      - not measured
      - eco_slip.rst
+   * - ``slip7``
+     - as slip6, new cells placed by the patch's own connections; locked setup repair (sizing in place, buffers)
+     - GDS; sign-off FAIL (equiv, gatesim, rtl: the patch was wrong)
+     - +0.147 (func; sign-off)
+     - 0
+     - +0.038 (shift, fast; sign-off)
+     - 0 (incremental)
+     - 0 router, 0 antenna, DRC 0 and LVS clean in both variants
+     - 1,249,040
+     - eco_slip.rst, eco_slip7_layout.png, eco_slip7_mux.png
+   * - ``slip8``
+     - proved patch (eco/cones.py with Yosys), repair passes 1 to 3 by hand, then 4 and 5 in variant slip9
+     - see eco_slip.rst
+     - -1.60, -0.46 after passes 1 and 2 (own extraction); sign-off slack passed after pass 3
+     - -4.70, -0.77 after passes 1 and 2
+     - passed at sign-off after pass 3
+     - 0 (incremental)
+     - 0 router, 0 antenna after each pass; sign-off after pass 3: 3 slew pins and 5 fanout pins over
+     - see eco_slip.rst
+     - eco_slip.rst, eco_slip8_layout.png, eco_slip8_mux.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

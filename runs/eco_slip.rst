@@ -1,4 +1,4 @@
-ECO of release 1.1 (slip1 to slip6)
+ECO of release 1.1 (slip1 to slip8)
 ===================================
 
 Release 1.1 adds the ``FIFO_SLIPS`` register and the upstream TX restart fix
@@ -378,12 +378,67 @@ that carry them::
    eco: setup -0.158 ns at u_cfg.read_data[0]$_DFFE_PN0P_/D: buffer after eco_slip__153699_/Y (sg13g2_nand3_1, stage 1.224 ns)
    eco: setup -0.150 ns at u_cfg.read_data[2]$_DFFE_PN0P_/D: buffer after eco_slip__153402_/Y (sg13g2_nand4_1, stage 1.435 ns)
 
-The passes of this run were started by hand in the order that the Makefile
-now runs them (the first from ``make eco_slip``, the second and third on
-the saved database of the pass before), and its first two passes took one
-path an endpoint. The committed ``make eco_slip`` takes 20 from the first
-pass on, so it does not repeat slip8 cell for cell; its loop has not yet run
-end to end.
+Sign-off of the database after the third pass (both variants, from the
+project's checkout) passed equiv (6 of 6: every register of the final
+netlist matches the patched synthesis), slack, frozen, LVS, IR, and in
+gatesim ``test=config`` and ``test=slip`` on the final netlist at every
+seed (slip7 failed both). It failed electrical, on pins that the repair
+stage did not judge::
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_dn_rx_fifo.g_core_read.slip_toggle_q$_DFFE_PN0P_/RESET_B 2.694 ns (at most 2.507), ANTENNA_443/A 2.694 ns (at most 2.507)
+   fail fanout/func/slow_1p08V_125C: 5 pins over; worst eco_load_728813/X 21 (at most 8), eco_slip__103489_/Y 14 (at most 8)
+
+That run was stopped once those results stood (its DRC, gatesim of the
+other tests, rtl and mutants did not finish). The fanout misses are copied
+gates that drive all the loads they had in the patched netlist, and a load
+buffer of the first pass that took a whole net of 21 loads. The slew miss is
+a copied reset gate (``eco_slip__118206_``, ``o21ai_1``, 0.181 pF) that
+clears a new flop of the downstream RX FIFO; the liberty views give no slew
+limit on input pins, so the repair stage never saw it. The locked repair
+stage now splits the loads of any net of more than 8 that an ECO cell
+drives into groups of at most 8 behind buffers, and reads the slew of every
+input pin on the ECO's nets against 2.25 ns (90% of the limit) in func and
+in both test modes, with a buffer next to a weak driver rather than at the
+pin. Three more passes ran on the database of the third, in a variant of
+their own (``slip9``) while the sign-off above still read ``slip``, and
+``slip9`` then became ``slip``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - found
+     - added
+     - router passes
+   * - 4
+     - 7 nets over the fanout limit (2 of them nets of release 1.0 driven by cells that release 1.0's own ECO stage added, ``mbist_hold`` and ``u_dn_framer.cw_step2_q``)
+     - 19 buffers, 10 diodes
+     - 764 246 245 48 11 11 0, then two antenna rounds to 0
+   * - 5
+     - 1 net over the fanout limit (a buffer of pass 4 with 10 loads)
+     - 3
+     - 167 112 111 1 0
+   * - 6
+     - 2 pins over 2.25 ns (the reset pin above and its diode)
+     - 1
+     - 148 101 101 0
+
+The passes of this run were started by hand, with the code changing
+between them: the first from ``make eco_slip``, the others on the saved
+database of the pass before; the first two took one path an endpoint, and
+the fanout and slew reading came in for passes 4 and 6. The committed
+``make eco_slip`` runs all of it from the first pass on, with up to five
+more passes that stop when one finds nothing to repair, so it does not
+repeat slip8 cell for cell; its loop has not yet run end to end.
+
+Against release 1.0's final database, slip8's ``6_final.odb`` has 892 cells
+more: 688 gates and 15 split buffers of the patch, 24 flops, 60 cells of
+the repair passes (21 fanout, 14 load, 13 setup, 7 hold delay and 5 slew
+cells) and 105 diodes. No cell of release 1.0 was removed or moved, and
+one was sized up in place (``u_cfg.reg_addr[0]``, ``sdfrbpq_1`` to
+``sdfrbpq_2``). The pictures ``runs/eco_slip8_layout.png`` and
+``runs/eco_slip8_mux.png`` (400 by 400 um around the read mux) show the new
+cells in red and their nets in black.
 
 Not run yet
 -----------
