@@ -15,11 +15,27 @@ final database by ``make handoff``.
 Release 1.1 adds the register ``FIFO_SLIPS`` (interface manual, section
 Registers) and corrects the upstream TX restart after an underflow
 (specification, section Full FIFOs) by a functional ECO on the database of run
-``c3``. Pins and outline stay as they are. Its database and views are not
-made yet, so everything below is release 1.0. A chip team will have to read
-again the netlist, the Liberty views, the parasitics, the chain definitions
-(the ECO adds 24 flops to chains 1, 2, 4, 5, 8, 10, 11 and 13) and the IR maps
-of release 1.1 once they exist.
+``c3``. It is not signed off, and its views are not made yet, so everything
+below is release 1.0. What a chip team will have to read again once they
+exist, from the ECO's database of run ``slip8`` (``runs/eco_slip.rst``):
+
+- Pins, outline, keep-out and supply taps do not change (the sign-off's
+  frozen check keeps pins, outline and placement), so the LEF abstract
+  stays as it is; no cell of release 1.0 moved or was removed.
+- The netlist and GDS: 892 cells more (688 gates, 24 flops, 15 split
+  buffers, 60 buffers and delay cells of the repair passes, 105 antenna
+  diodes), one flop of release 1.0 sized up in place
+  (``u_cfg.reg_addr[0]``), most of them in and around the configuration
+  block's read mux below SRAM ``u_tdl0``.
+- The chain definitions: the 24 new flops join chains 1, 2, 4, 5, 8, 10, 11
+  and 14, each on a leaf of its own clock tree and scan group.
+- The Liberty views, parasitics and port SDC, since the ECO rerouted nets
+  across the core. No output port's function changed (``eco/cones.py``
+  stops otherwise), but the ports' timing on the ECO's database has not
+  been measured.
+- The IR maps: the ECO adds about 0.3 mW (sign-off of run ``slip7``: 112.6
+  mW against 112.3 mW) and its worst drop stayed at 0.96% func and 0.45%
+  shift (run ``slip7``).
 
 Outline and keep-out
 --------------------

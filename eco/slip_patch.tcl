@@ -94,13 +94,32 @@ proc is_leaf { net } {
   return 0
 }
 
-# input ports reach the logic through their port buffer
+# input ports reach the logic through their port buffer: where a port's net
+# has one load and it is a buffer, the new cells take the buffer's output
+# (sign-off of run slip8 found rst_tst_n meeting a new gate with no buffer
+# between). The answer is kept from the first call, before any new cell joins
+# the port's net.
+set port_nets {}
 proc port_net { name } {
+  if { [dict exists $::port_nets $name] } {
+    return [dict get $::port_nets $name]
+  }
   set bterm [$::block findBTerm $name]
   if { $bterm == "NULL" } {
     utl::error FLW 911 "slip: no port $name"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] } {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  dict set ::port_nets $name $net
+  return $net
 }
 
 # new cells and the nets they make

@@ -86,6 +86,31 @@ proc eco_slow_pins {} {
   return [lsort -unique $names]
 }
 
+# A net that has the name of a cell stops the scan simulations (Verilator:
+# "Instance has the same name as variable"); insert_buffer gave the new net of
+# a buffer at a driver the name of an older cell in run slip8. With
+# ECO_LOCKED such nets are renamed at the start and before the database is
+# written.
+proc eco_unique_net_names {} {
+  set renamed 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if { [$::block findInst $name] == "NULL" } {
+      continue
+    }
+    set index 1
+    while { [$::block findNet ${name}_n$index] != "NULL" || [$::block findInst ${name}_n$index] != "NULL" } {
+      incr index
+    }
+    $net rename ${name}_n$index
+    incr renamed
+  }
+  puts "eco: $renamed nets renamed that had the name of a cell"
+}
+if { [info exists ::env(ECO_LOCKED)] && ![info exists ::env(ECO_HOLD_OUT)] } {
+  eco_unique_net_names
+}
+
 # misses
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 500 -endpoint_path_count 1] {
@@ -548,4 +573,7 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
 }
 check_antennas
 
+if { [info exists ::env(ECO_LOCKED)] } {
+  eco_unique_net_names
+}
 write_db $::env(ECO_OUT)

@@ -13,37 +13,41 @@ or a failing test.
 
 ![routed layout of run c3](runs/layout_routed.png)
 
-## Release 1.1, in progress
+## Release 1.1, in progress: not signed off
 
 Release 1.1 makes port FIFO slips visible: a register `FIFO_SLIPS` at 0x016
 (write 1 to clear; bit 0 upstream RX, 1 downstream RX, 2 upstream TX, 3
 downstream TX) is set when a FIFO drops a word because it is full
 (specification, section FIFO slips). It also corrects the upstream TX restart
-after an underflow, a fault of release 1.0 that the new bench run `test=slip`
+after an underflow, a fault of release 1.0 that the bench run `test=slip`
 found (design review, E5). The change is a functional ECO on the frozen
 database of release 1.0: the RTL and bench changes stand as patches in
-`eco/`, `make eco_slip` applies them to a copy under `build/eco_slip`,
-synthesizes that copy with the flow's settings and takes the changed cones
-into the final database of run c3 (`runs/eco_slip.rst`). Its sign-off
-configuration is `signoff/adm_slip.toml`, with the locked limits, a `[frozen]`
-table on the database of run c3 and the ECO's own goals (no start cell moved,
-at most 1,000 cells added, at most 2,500 nets routed again).
+`eco/`, and `make eco_slip` applies them to a copy under `build/eco_slip`,
+synthesizes that copy with the flow's settings, proves which register inputs
+change (`eco/cones.py`, Yosys `equiv_simple` on both netlists cut at their
+registers), takes those cones into the final database of run c3 with every
+start cell locked, routes what changed and repairs hold, setup, slew and
+fanout in up to six locked passes on the sign-off extraction
+(`runs/eco_slip.rst`). Its sign-off configuration is `signoff/adm_slip.toml`,
+with the locked limits, a `[frozen]` table on the database of run c3 and the
+ECO's own goals (no start cell moved, at most 1,000 cells added, at most
+3,500 nets routed again).
 
-Release 1.1 is not signed off. Done: the patched bench passes all 12 runs,
-coverage and both mutant draws (CI, `runs/mutants_third.rst`). The ECO stage
-now runs to its end: in run slip6 it placed the patch with every start cell
-locked, judged antennas on the global routes (139 diodes), routed 1,443 nets
-again to 0 router violations in six passes and 0 antenna nets after three
-rounds, 44 minutes in all (`runs/eco_slip.rst`). Runs slip1 to slip5 had
-placed the gates of the new read mux into every free site of one spot between
-two SRAMs, and their routes took 27 to 43 passes or stalled; slip6 pads the new
-cells while they are legalized. Its repair stage was stopped on three faults, two of them fixed since (fill
-counted as new cells; split nets named as their buffers, which lost their
-parasitics); the third, a func setup slack of -6.75 ns at the slow corner
-on that database, has not been read yet. No sign-off of `adm_slip` has
-run, so no IR, DRC, LVS or sign-off timing figure exists for release 1.1, and
-`make signoff` (which rebuilds release 1.0's database, applies the ECO and
-signs off `adm_slip` in both variants) has not been run from a clean checkout.
+Release 1.1 is not signed off: no run has given SIGNOFF PASS for
+`adm_slip`, and `make signoff` from a clean checkout has not been run with
+the ECO stage as committed. Three sign-off attempts, each on a different,
+reasoned change (`runs/eco_slip.rst`):
+
+| attempt | database | what failed | cause, and what changed |
+|---|---|---|---|
+| 1 | slip7 | equiv (5 registers of `u_cfg`), gatesim (`test=config`, `test=slip`), rtl | the patch picked changed register inputs by random values and reused nets that matched only on random values; cones are now proved |
+| 2 | slip8 after 3 repair passes | electrical: fanout over 8 at 5 drivers, one reset pin at 2.694 ns slew (2.507 ns) | copied gates kept all their loads, the repair stage read no slew on input pins; passes 4 to 6 split such nets and read every input pin of the ECO's nets |
+| 3 | slip8 after 6 passes | sign-off without DRC (`--only`, all other groups) in both variants: see below | one net took the name of a cell (the scan simulations stop on it), and a copied gate meets port `rst_tst_n` with no buffer between; both are fixed in the committed scripts but not yet run |
+
+On attempt 2's database, equiv passed (every register matches the patched
+synthesis), as did slack, frozen, LVS, IR, and the gate-level runs of
+`test=config` and `test=slip` at every seed. DRC was clean in both variants
+on slip7's database (attempt 1); it has not run on slip8's.
 
 Seen and left open: after an underflow in the middle of a frame (the core
 stalling while the downstream port runs), the downstream TX port half restarts
@@ -53,7 +57,9 @@ shift input of the clock muxes `u_cmux_up3` and `u_cmux_dn3` is not seen by the
 RTL bench, only by the scan capture simulation on the stitched netlist. The
 bench cannot place a `FIFO_SLIPS` clear in the cycle of a slip, so that outcome
 rests on the RTL and on the equivalence proof (design review, section
-Release 1.1 review).
+Release 1.1 review). The locked repair stage split two nets of release 1.0
+(`mbist_hold`, `u_dn_framer.cw_step2_q`) whose drivers are cells of release
+1.0's own ECO stage, since it knows ECO cells by name.
 
 Release 1.0's RTL, constraints and flow scripts are unchanged, so `make
 signoff` still rebuilds the database of run c3 on its way. With the bench of
