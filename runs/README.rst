@@ -231,14 +231,14 @@ give the tool's lines, the cause and the fix.
      - 1,249,040
      - eco_slip.rst, eco_slip7_layout.png, eco_slip7_mux.png
    * - ``slip8``
-     - proved patch (eco/cones.py with Yosys), repair passes 1 to 3 by hand, then 4 and 5 in variant slip9
-     - see eco_slip.rst
-     - -1.60, -0.46 after passes 1 and 2 (own extraction); sign-off slack passed after pass 3
-     - -4.70, -0.77 after passes 1 and 2
-     - passed at sign-off after pass 3
+     - proved patch (eco/cones.py with Yosys); six locked repair passes, the first three in variant slip, the last three in slip9
+     - GDS; sign-off without DRC FAIL (a net with a cell's name stopped every netlist check; rst_tst_n without port buffer)
+     - +0.179 (func; sign-off after pass 6)
+     - 0
+     - +0.038 (shift, fast; sign-off after pass 6)
      - 0 (incremental)
-     - 0 router, 0 antenna after each pass; sign-off after pass 3: 3 slew pins and 5 fanout pins over
-     - see eco_slip.rst
+     - 0 router, 0 antenna, LVS clean; DRC not run
+     - 1,252,000
      - eco_slip.rst, eco_slip8_layout.png, eco_slip8_mux.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped

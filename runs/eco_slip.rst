@@ -440,13 +440,64 @@ one was sized up in place (``u_cfg.reg_addr[0]``, ``sdfrbpq_1`` to
 ``runs/eco_slip8_mux.png`` (400 by 400 um around the read mux) show the new
 cells in red and their nets in black.
 
-Not run yet
------------
+Sign-off of slip8 after the sixth pass
+--------------------------------------
 
-No ECO database has been finished, so the finishing steps, the sign-off of
-``adm_slip`` in both variants (frozen check and goals included) and the
-project's own checks on the ECO's database have not been run. No figure of
-sign-off timing, IR, DRC or LVS exists for release 1.1. With the committed
-scripts, the next run of ``make eco_slip`` is expected to take about 45
-minutes to the routed database (slip6) plus the repair stage; the worst func
-setup path must be read before sign-off.
+This is attempt 3 of the sign-off of ``adm_slip``. With the end of the
+session near, it ran every group but DRC (``--only``, so its verdict is
+PARTIAL at best) in both variants, from the project's checkout, with the
+project's own checks beside it. Its results::
+
+   PASS  lock, design, size, placement, antenna, bench (18 of 18), grid,
+         coverage, slack (63 of 63), corners, routing, macros, clocks,
+         exceptions, constrained, sdc, lvs (12 of 12), mutants
+   FAIL  parasitics   0 of 3: 1 of 64429 loaded nets have no or partial parasitics (unrouted or open?): eco_slew_128836
+   FAIL  electrical   27 of 28: port_buffers: 1 ports meet logic with no buffer or pad between: rst_tst_n
+   ERROR rtl, structure, equiv, crossings, frozen, gatesim: yosys exited with 1: ... ERROR: Cannot add cell `\eco_slew_128836' because a signal with the same name was already created
+   ERROR power, ir (on the same netlist)
+   SIGNOFF FAIL adm_slip-func (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, power, ir, parasitics, electrical; not run: drc, rebuilt, levels, goals, faults, record
+
+   (the same in variant shift)
+   figures: setup_slack_ns=0.17853 hold_slack_ns=0.037595 cell_area_um2=1.252e+06 wire_length_um=4.1363e+06
+
+Slew and fanout now pass (27 of 28 electrical items, against 15 of 28 on
+attempt 2), and the worst slacks are +0.179 ns setup (func, slow corner)
+and +0.038 ns hold (test modes, fast corner), against +0.186 ns and
++0.039 ns for release 1.0. The project's own checks on the same database:
+chains and groups pass (16 chains of 644 to 672 flops, groups 24.43% to
+25.30%), hold buffers 529, 0.69% of the cell area, the four-state reset and
+latency tests on the patched RTL pass, and each check's bad input was
+caught except that of the scan capture simulation, which, like the scan
+shift and capture simulations themselves, stopped on the netlist before it
+ran. The IR maps had no IR output to draw.
+
+Two faults showed, and both are fixed in the committed scripts but have not
+run through the flow:
+
+- ``FAIL parasitics``: ``eco_slew_128836 ... no or partial parasitics``.
+  The buffer that pass 6 put after the copied reset gate was named
+  ``eco_slew_128839``, but its input net got the name
+  ``eco_slew_128836``, which an older buffer of the repair passes has as
+  its instance name. The same clash stopped both scan simulations before
+  they ran (Verilator: ``Instance has the same name as variable:
+  'eco_slew_128836'``). LVS passed, so the net is connected.
+  ``flow/eco.tcl`` now renames such nets with ``ECO_LOCKED``.
+- ``FAIL electrical``, ``port_buffers: 1 ports meet logic with no buffer or
+  pad between: rst_tst_n``: the patch took a reset gate whose input is the
+  port ``rst_tst_n`` and connected it to the port's own net, beside the
+  port's input buffer. ``eco/slip_patch.tcl`` now connects new pins to the
+  output of a port's only buffer; on a run of the patch stage alone, the
+  net of ``rst_tst_n`` drives only its input buffer again.
+
+Not run
+-------
+
+- DRC on slip8's database (it was clean in both variants on slip7's, 0
+  violations; about 90 minutes a variant here).
+- The committed ``make eco_slip`` from the patch to GDS, with the loop of
+  repair passes, the fanout and slew reading and the two fixes above; and
+  therefore ``make signoff`` from a clean checkout, which rebuilds release
+  1.0, applies the ECO and signs off ``adm_slip`` in both variants with
+  ``--record``.
+- The hand-off views of release 1.1 (``make handoff FLOW_VARIANT=slip``),
+  which need a whole sign-off report of the final database.

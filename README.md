@@ -42,12 +42,18 @@ reasoned change (`runs/eco_slip.rst`):
 |---|---|---|---|
 | 1 | slip7 | equiv (5 registers of `u_cfg`), gatesim (`test=config`, `test=slip`), rtl | the patch picked changed register inputs by random values and reused nets that matched only on random values; cones are now proved |
 | 2 | slip8 after 3 repair passes | electrical: fanout over 8 at 5 drivers, one reset pin at 2.694 ns slew (2.507 ns) | copied gates kept all their loads, the repair stage read no slew on input pins; passes 4 to 6 split such nets and read every input pin of the ECO's nets |
-| 3 | slip8 after 6 passes | sign-off without DRC (`--only`, all other groups) in both variants: see below | one net took the name of a cell (the scan simulations stop on it), and a copied gate meets port `rst_tst_n` with no buffer between; both are fixed in the committed scripts but not yet run |
+| 3 | slip8 after 6 passes | every group but DRC, both variants: parasitics, electrical (`port_buffers`: `rst_tst_n`), and every check that reads the netlist (equiv, rtl, structure, crossings, frozen, gatesim, power, IR) stopped on it | a new net took the name of a cell, which the netlist readers and the scan simulations refuse, and a copied gate meets port `rst_tst_n` with no buffer between; both are fixed in the committed scripts but have not run through the flow |
 
-On attempt 2's database, equiv passed (every register matches the patched
-synthesis), as did slack, frozen, LVS, IR, and the gate-level runs of
-`test=config` and `test=slip` at every seed. DRC was clean in both variants
-on slip7's database (attempt 1); it has not run on slip8's.
+Best figures so far, each from the sign-off run named: setup +0.179 ns
+(func, slow corner) and hold +0.038 ns (fast corner), slew, capacitance and
+fanout within the limits, LVS clean, routing and antennas clean (attempt 3);
+every register of the final netlist equal to the patched synthesis, the
+gate-level runs `test=config` and `test=slip` passing at every seed, and
+the frozen check passing with no start cell moved (attempt 2); DRC clean in
+both variants, IR drop 0.96% func and 0.45% shift, 112.6 mW (attempt 1,
+slip7). The project's own scan simulations have not passed on any ECO
+database. The next step is `make signoff` from a clean checkout, which runs
+the committed ECO stage end to end for the first time.
 
 Seen and left open: after an underflow in the middle of a frame (the core
 stalling while the downstream port runs), the downstream TX port half restarts
