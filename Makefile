@@ -63,6 +63,9 @@ eco_synth: eco_copy
 	rm -rf $(slip_synth)
 	$(orfs) FLOW_VARIANT=slip_synth RTL_DIR=$(CURDIR)/$(slip_copy)/rtl synth
 
+# the loop of repair passes moves databases, so "make -n" must not run it:
+# make runs a line under -n only where $(MAKE) stands in it directly
+pass_make = $(MAKE)
 eco_slip: eco_synth
 	rm -rf $(slip_results)
 	mkdir -p $(slip_results)
@@ -81,7 +84,7 @@ eco_slip: eco_synth
 	for pass in 1 2 3 4 5; do \
 	  mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco$$pass.odb || exit 1; \
 	  ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
-	    $(MAKE) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco$$pass.odb \
+	    $(pass_make) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco$$pass.odb \
 	    > $(slip_results)/eco_pass$$pass.log 2>&1 || { cat $(slip_results)/eco_pass$$pass.log; exit 1; }; \
 	  cat $(slip_results)/eco_pass$$pass.log; \
 	  if grep -q "eco: nothing to repair" $(slip_results)/eco_pass$$pass.log; then break; fi; \
