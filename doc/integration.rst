@@ -7,35 +7,52 @@ at ten TopMetal1 taps and drives its clocks, resets and test ports. Port
 functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
-Every measured figure here names the run that made it. Most come from run
-``c3`` (the committed flow with its ECO stage, on the frozen RTL) and from the
-sign-off of that run in both variants. The views are made again from the
-final database by ``make handoff``.
+Every measured figure here names the run that made it. The sections after
+this one give release 1.0, from run ``c3`` (the committed flow with its ECO
+stage, on the frozen RTL) and the sign-off of that run in both variants,
+unless they name another run. The views are made again from the final
+database by ``make handoff``.
 
-Release 1.1 adds the register ``FIFO_SLIPS`` (interface manual, section
-Registers) and corrects the upstream TX restart after an underflow
-(specification, section Full FIFOs) by a functional ECO on the database of run
-``c3``. It is not signed off, and its views are not made yet, so everything
-below is release 1.0. What a chip team will have to read again once they
-exist, from the ECO's database of run ``slip8`` (``runs/eco_slip.rst``):
+Release 1.1
+-----------
 
-- Pins, outline, keep-out and supply taps do not change (the sign-off's
-  frozen check keeps pins, outline and placement), so the LEF abstract
-  stays as it is; no cell of release 1.0 moved or was removed.
-- The netlist and GDS: 892 cells more (688 gates, 24 flops, 15 split
-  buffers, 60 buffers and delay cells of the repair passes, 105 antenna
-  diodes), one flop of release 1.0 sized up in place
-  (``u_cfg.reg_addr[0]``), most of them in and around the configuration
-  block's read mux below SRAM ``u_tdl0``.
+Release 1.1 adds the register ``FIFO_SLIPS`` at 0x016 (interface manual,
+section Registers): write 1 to clear, bit 0 upstream RX, 1 downstream RX, 2
+upstream TX, 3 downstream TX, each set when its FIFO drops a word because it
+is full. It also corrects the upstream TX restart after an underflow
+(specification, section Full FIFOs). Both come as a functional ECO on the
+final database of run ``c3`` (``runs/eco_slip.rst``); the database of release
+1.1 is that of run ``c4``, ``make signoff`` from a clean checkout, which
+rebuilds run ``c3`` and applies the ECO (``make eco_slip``). Its views are
+made by ``make handoff FLOW_VARIANT=slip HANDOFF_SIGNOFF=build/signoff/adm_slip-func
+HANDOFF_SIGNOFF_SHIFT=build/signoff/adm_slip-shift``.
+
+What a chip team has to read again, and what stays:
+
+- Pins, outline, keep-out and supply taps do not change: the sign-off's
+  frozen check of run ``c4`` found 0 changes of pins, outline and placement,
+  and no cell of release 1.0 moved or was removed. The LEF abstract reads
+  back as that of release 1.0 did.
+- The netlist and GDS: 880 cells more, fill and decap aside (688 gates, 24
+  flops, 2 clock-tree leaf buffers and 15 split buffers of the patch, 60
+  buffers and delay cells of the repair passes, 91 antenna diodes), and one
+  flop of release 1.0 sized up in place (``u_cfg.reg_addr[0]``). Most of
+  them stand in and around the configuration block's read mux, below SRAM
+  ``u_tdl0``. 1,915 nets of release 1.0 have new routes and 789 nets are
+  new, on Metal2 to Metal5 (``eco/footprint.py``; wire length +108 mm,
+  +2.7%).
 - The chain definitions: the 24 new flops join chains 1, 2, 4, 5, 8, 10, 11
-  and 14, each on a leaf of its own clock tree and scan group.
-- The Liberty views, parasitics and port SDC, since the ECO rerouted nets
-  across the core. No output port's function changed (``eco/cones.py``
-  stops otherwise), but the ports' timing on the ECO's database has not
-  been measured.
-- The IR maps: the ECO adds about 0.3 mW (sign-off of run ``slip7``: 112.6
-  mW against 112.3 mW) and its worst drop stayed at 0.96% func and 0.45%
-  shift (run ``slip7``).
+  and 14, each on a leaf of its own clock tree and scan group. Chains are
+  644 to 672 flops (release 1.0: 644 to 669), groups 24.43% to 25.30%, and
+  the longest load takes 672 divider cycles (26.9 us at 100 MHz).
+- The Liberty views, parasitics and port SDC are made again from run
+  ``c4``'s database; no port changed function or budget. Their read-back
+  is given in section Hand-off views.
+- The IR maps: 112.6 mW on ``test=workload`` against 112.3 mW, worst drop
+  0.96% func and 0.45% shift, as in release 1.0 (sign-off of run ``c4``).
+- The worst slacks of run ``c4``'s sign-off: func setup +0.157 ns at the slow
+  corner (release 1.0: +0.186 ns), hold +0.039 ns in the test modes at the
+  fast corner.
 
 Outline and keep-out
 --------------------
@@ -556,6 +573,16 @@ ports), against the check's 15 ps. With the late library read for hold as
 well, as the views of run ``c2`` had to be, the slow corner read up to 17.6
 ps too much output hold slack on 40 func ports and 8 scan outputs.
 
+The views of release 1.1 (run ``c4``'s database, made by ``make handoff``
+from the sign-off of run ``c4``) read back the same way: all 1,802 abstract
+checks pass, and every port agrees within 0.3 ps at the func slow corner,
+0.2 ps at the func fast corner and 0.1 ps for the scan ports. Their
+``tst_se`` delay is 5.29 ns at the slow corner (release 1.0: 5.32 ns), so the
+tester's wait of section Scan stays as it is. On these views the late
+library given as the early one is only 3.8 ps optimistic at the slow shift
+corner, under the check's tolerance, so the check's bad input now moves every
+scan output of the early slow shift view 30 ps later instead.
+
 Not checked
 -----------
 
@@ -565,6 +592,10 @@ Not checked
   and the worst hold slack +0.056 ns in func and +0.039 ns in shift and
   capture (fast corner). Both variants gave SIGNOFF PASS, with DRC and LVS
   clean.
+- Release 1.1's figures are those of run ``c4`` (section Release 1.1).
+  The tables of the other sections (supply currents, clock arrivals, the
+  ideal-clock error) were not measured again on it; the ECO changed no
+  port, tap, budget or clock tree root, and its power rose by 0.3 mW.
 - The ideal-clock error and the cost of the derate were measured on one
   port, ``up_rx_data[0]``, with the views in a wrapper and the block with
   the sign-off's parasitics, not on every port.

@@ -240,6 +240,26 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna, LVS clean; DRC not run
      - 1,252,000
      - eco_slip.rst, eco_slip8_layout.png, eco_slip8_mux.png
+   * - ``slip10``
+     - ``make eco_slip`` of f1a27a8 on the project's checkout (the committed stage end to end: five locked repair passes)
+     - GDS; sign-off without DRC, 28 of 28 groups passed in both variants (PARTIAL)
+     - +0.157 (func)
+     - 0
+     - +0.039 (shift, fast)
+     - 0 (incremental)
+     - 0 router, 0 antenna, LVS clean; DRC not run
+     - 1,251,900
+     - eco_slip.rst, eco_slip10_layout.png, eco_slip10_mux.png
+   * - ``c4``
+     - ``make signoff`` from a clean checkout of f1a27a8: release 1.0 rebuilt (identical to c3), the ECO of release 1.1 applied (identical to slip10)
+     - GDS, SIGNOFF PASS of adm_slip in both variants (30 checks each), own checks; 19 of 20 steps (the hand-off read-back's bad input not caught)
+     - +0.157 (func); +0.405 in shift and capture
+     - 0
+     - +0.039 (shift, fast)
+     - 0 (incremental)
+     - 0 router, 0 antenna, DRC 0 of 862 rules, LVS clean
+     - 1,251,930
+     - eco_slip.rst, eco_footprint_c4.txt, ir/c4_*.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

@@ -1,5 +1,5 @@
-ECO of release 1.1 (slip1 to slip8)
-===================================
+ECO of release 1.1 (slip1 to slip10, c4)
+========================================
 
 Release 1.1 adds the ``FIFO_SLIPS`` register and the upstream TX restart fix
 (design review, E5) as a functional ECO on the final database of run ``c3``.
@@ -489,15 +489,182 @@ run through the flow:
   output of a port's only buffer; on a run of the patch stage alone, the
   net of ``rst_tst_n`` drives only its input buffer again.
 
+Run slip10
+----------
+
+Run ``slip10`` is ``make eco_slip`` of commit f1a27a8 on the project's
+checkout, started beside run c4 (below) on the database of run c3, so that
+c4's sign-off would not be the first to read the committed ECO stage. It is
+the first run of the committed stage end to end: synthesis of the patched
+copy, the proof of the cones, the patch, the route, five locked repair passes
+and the finishing steps to GDS. Its patch report and its pass logs are those
+of run c4, line for line where c4 has reached them (same thread count).
+
+The patch took 712 cells into the database (688 gates, 24 flops), 2 twin
+buffers of the clock-tree leaf beside ``fanout28042`` and 15 split buffers;
+184 cells of the old cones now drive nothing and stay as spares. The new
+flops went to their own trees and to chains 1, 2, 4, 5, 8, 10, 11 and 14.
+1,870 nets were routed again before the detailed route, which went::
+
+   6558 1208 925 237 40 6 6 0
+
+and after one antenna round (5 diodes on 4 nets) 142 8 2 0; 1,877 nets were
+routed again in all. The locked repair passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - found
+     - repaired
+     - cells added
+     - nets routed again
+   * - 1
+     - func setup -3.119 ns (``u_dn_tx_fifo.wr_slip_q`` reset), 28 endpoints under the 0.1 ns margin on 116 paths; 4 hold endpoints; 22 input pins of the ECO's nets over 2.25 ns; 7 nets over fanout 8
+     - 35 new cells sized up in place (24 undone for want of room), 9 setup buffers, 7 hold delay cells on the two RX slip synchronizers, 8 fanout splits (``mbist_hold`` and ``u_dn_framer.cw_step2_q`` among them, as in slip8)
+     - 48, then 16 diodes
+     - 135; router 2315 395 290 55 0, two antenna rounds to 0
+   * - 2
+     - setup -1.206 ns at ``u_cfg.read_data[3]``, 4 endpoints, 65 paths
+     - 3 sized, 4 setup buffers
+     - 6, then 3 diodes
+     - 25; router 722 160 140 0
+   * - 3
+     - setup -0.550 ns at ``u_cfg.read_data[2]``; 1 net over fanout 8
+     - 1 sized, 1 setup buffer, 1 fanout split
+     - 4, then 3 diodes
+     - 13
+   * - 4
+     - 1 slew pin and 1 capacitance pin of func
+     - 2 cells
+     - 2, then 6 diodes
+     - 6
+   * - 5
+     - nothing to repair
+     - 
+     - 
+     - 
+
+Against release 1.0's final database (``eco/footprint.py`` on both
+``6_final.odb``), slip10 has 880 cells more, fill and decap aside: 688 gates,
+2 twin leaf buffers and 15 split buffers of the patch, 24 flops, 91 diodes and 60 cells of the
+repair passes (21 fanout, 13 load, 14 setup, 7 hold delay and 5 slew cells).
+No cell was removed or moved; one cell of release 1.0 was sized up in place
+(``u_cfg.reg_addr[0]``, ``sdfrbpq_1`` to ``sdfrbpq_2``), and 208 fill cells
+became narrower. 789 nets were added and 1,915 nets of release 1.0 have other
+routes. Wire length a layer, in um::
+
+   layer      release 1.0     slip10     change
+   Metal2       1,028,664  1,058,102    +29,438
+   Metal3       1,562,146  1,619,430    +57,284
+   Metal4         755,917    779,563    +23,646
+   Metal5         681,060    678,990     -2,070
+   total        4,027,787  4,136,084   +108,298
+
+Sign-off of slip10 (both variants, every group but DRC, ``--only``, from
+the project's checkout, while run c4 was still in its ECO stage) passed all
+28 groups it ran in both variants: PARTIAL, since DRC, goals and record were
+not run. Figures of that run: func setup +0.157 ns at the slow corner
+(``u_cfg.u_regs.ul_offset_q[2]`` to the write enable of SRAM ``u_tul1``, a
+path of release 1.0 whose start register also feeds the new read mux), hold
++0.039 ns, IR 0.96% func (``VSS``, 11.5 mV) and 0.45% shift, 112.6 mW on
+``test=workload`` and 52.7 mW on ``test=shift_random``, mutants 28 of 30 and
+17 of 20, equiv 6 of 6, gatesim 24 of 24, frozen 3 of 3 (cells added 789,
+cells moved 0, nets rerouted 2,758 by the sign-off's own count). The
+project's own checks on slip10 all passed: scan shift through all 16 chains
+and scan load, capture and unload on the final netlist, each with its bad
+input caught; chains and groups; hold-buffer area; the four-state reset and
+latency tests on the patched RTL; the IR maps of both variants.
+
+The routed pictures ``runs/eco_slip10_layout.png`` and
+``runs/eco_slip10_mux.png`` (400 by 400 um around the read mux, below SRAM
+``u_tdl0``) show the new cells in red and their nets in black: the mux is
+spread over about 250 by 300 um with no packed spot, as in slip8.
+
+Worst paths through the ECO's cells on slip10 (func, slow corner, sign-off
+extraction): setup +0.595 ns at ``u_cfg.read_data[1]``, then
+``read_data[3]``, ``[2]``, ``[0]`` (+0.73 to +0.77 ns) and the new
+``slips_q[2]`` and ``[3]`` (+1.69, +1.83 ns); the reset of the new flops
+meets recovery by 5.29 ns. The reset path shows the passes one after the
+other: after the copied gate ``eco_slip__117389_`` come a ``buf_8`` (load
+isolation, pass 1), a ``buf_4`` (setup, pass 1), a ``buf_8`` with 8 loads
+and a ``buf_2`` fanout split with 7. It meets with room, but one sizing
+pass over the whole chain would have used fewer cells; it is left as is.
+
+Run c4: make signoff from a clean checkout
+------------------------------------------
+
+Run ``c4`` is ``make signoff`` from a clean checkout of commit f1a27a8, with
+``build/`` an empty link under ``/var/cache``, eight flow threads and seven
+sign-off jobs a variant. Its flow rebuilt release 1.0's database in 87
+minutes (synthesis to global route 16, detailed route 37, ECO stage 30,
+finishing and GDS 3). ``eco/footprint.py`` on that database and on the
+``c3/6_final.odb`` of the project's checkout found no cell added, removed,
+moved or resized and no net with other shapes: run c4 rebuilt release 1.0
+cell for cell and wire for wire.
+
+``make eco_slip`` then took 145 minutes, while run slip10 shared the machine
+at low priority: synthesis of the patched copy and the proof 4 minutes, the
+patch 3, the route 30, the first locked repair pass 30, passes 2 to 5 17,
+34, 22 and 3, finishing and GDS 3. Its patch report and pass logs are those
+of slip10, and ``eco/footprint.py`` on the two final databases found no
+difference, so slip10's records above (the patch, the passes, the
+footprint, the worst paths, the pictures) are those of run c4.
+``runs/eco_footprint_c4.txt`` is the footprint of run c4 against its own
+release 1.0 database.
+
+Both variants of ``adm_slip`` then ran side by side with ``--record``, from
+the clean checkout with the locked limits beside it, and gave::
+
+   SIGNOFF PASS adm_slip-func: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS adm_slip-shift: 30 passed; not applicable: rebuilt, levels, faults, record
+   goals: cells_moved 0 (at most 0), cells_added 789 (at most 1000), nets_rerouted 2758 (at most 3500)
+   drc: ran 862 KLayout rules, 0 violations (4,712 s func, 4,663 s shift)
+   figures: setup_slack_ns=0.15652 hold_slack_ns=0.03914 power_mw=112.6 (func), 52.689 (shift)
+
+Every figure equals slip10's sign-off above, and the lock check ran and
+passed. The record column ``not applicable`` means the figures were written
+to ``runs/signoff.csv`` and not compared. The project's own steps then ran
+on run c4's database, and ``make signoff`` ended::
+
+   signoff: failed step: hand-off views read back
+   signoff: 19 passed, 1 failed
+
+That step is the read-back of the hand-off views and its bad input. The
+read-back itself passed (all 1,802 abstract checks; every port within 0.3 ps
+at the func slow corner, 0.2 ps at the fast corner, 0.1 ps for the scan
+ports). Its bad input was not caught::
+
+   shift slow: 64 port slacks, worst difference +3.8 ps at tst_so[4] hold, 0 over 15 ps
+   handoff_bad: 0 passed, 1 failed (the bad views were not caught)
+
+One of its three faults gives the late slow shift library as the early one.
+That is optimistic by the database's own gap between latest and earliest
+scan output, 18.1 ps on run c3 but 3.8 ps on release 1.1, under the check's
+tolerance of 15 ps, so the check rightly passed that view and the bad input
+failed to prove anything. The bad input now moves every clock-to-output
+value of the scan outputs in the early slow shift view 30 ps later, twice
+the tolerance, whatever the database. Run on run c4's views after the run::
+
+   shift slow: 64 port slacks, worst difference +30.0 ps at tst_so[0] hold, 16 over 15 ps
+   handoff_bad: 1 passed, 0 failed (the bad views were caught)
+
+The other steps passed: IR maps of both variants (``runs/ir/c4_*.png``) and
+their bad input; the hand-off views; the four-state reset and latency tests
+on the patched RTL (latency at most 10 cycles, one value a path over 53
+epochs) and their bad inputs; scan shift through all 16 chains and scan
+load, capture and unload (103 of 103 checks) on the final netlist, each with
+its bad input caught; chains and groups (10,591 scan flops, chains of 644 to
+672, groups 24.43% to 25.30%, 39 lockup latches); hold buffers 529, 0.69%,
+and its bad input. The whole command took 5 hours 33 minutes.
+
+
 Not run
 -------
 
-- DRC on slip8's database (it was clean in both variants on slip7's, 0
-  violations; about 90 minutes a variant here).
-- The committed ``make eco_slip`` from the patch to GDS, with the loop of
-  repair passes, the fanout and slew reading and the two fixes above; and
-  therefore ``make signoff`` from a clean checkout, which rebuilds release
-  1.0, applies the ECO and signs off ``adm_slip`` in both variants with
-  ``--record``.
-- The hand-off views of release 1.1 (``make handoff FLOW_VARIANT=slip``),
-  which need a whole sign-off report of the final database.
+- ``make signoff`` from a clean checkout of the commit with the new bad
+  input of the hand-off read-back; its steps other than that bad input are
+  those of run c4, and the new bad input was run on run c4's views.
+- The bad input's earlier fault (the late library as the early one) was not
+  run again on run c3's views with the new script; the new fault does not
+  depend on the database.

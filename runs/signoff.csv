@@ -37,3 +37,41 @@ adm-shift,setup_slack_ns,0.185562
 adm-shift,synth_cells,99875
 adm-shift,timed_endpoints,98997
 adm-shift,wire_length_um,4.02804e+06
+adm_slip-func,bench_cycles,7667
+adm_slip-func,bench_full_load_end_ns,616173
+adm_slip-func,bench_full_load_start_ns,549507
+adm_slip-func,bench_shift_end_ns,36075
+adm_slip-func,bench_shift_start_ns,28065
+adm_slip-func,bench_slots_per_kcycle,1000
+adm_slip-func,cell_area_um2,1.25193e+06
+adm_slip-func,core_area_um2,3.87484e+06
+adm_slip-func,die_area_um2,4.10551e+06
+adm_slip-func,excepted_endpoints,48125
+adm_slip-func,exceptions,26
+adm_slip-func,hold_slack_ns,0.03914
+adm_slip-func,max_delays_ns,8
+adm_slip-func,period_ns,8.695
+adm_slip-func,power_mw,112.602
+adm_slip-func,setup_slack_ns,0.156516
+adm_slip-func,synth_cells,99380
+adm_slip-func,timed_endpoints,99234
+adm_slip-func,wire_length_um,4.13634e+06
+adm_slip-shift,bench_cycles,7667
+adm_slip-shift,bench_full_load_end_ns,616173
+adm_slip-shift,bench_full_load_start_ns,549507
+adm_slip-shift,bench_shift_end_ns,36075
+adm_slip-shift,bench_shift_start_ns,28065
+adm_slip-shift,bench_slots_per_kcycle,1000
+adm_slip-shift,cell_area_um2,1.25193e+06
+adm_slip-shift,core_area_um2,3.87484e+06
+adm_slip-shift,die_area_um2,4.10551e+06
+adm_slip-shift,excepted_endpoints,48125
+adm_slip-shift,exceptions,26
+adm_slip-shift,hold_slack_ns,0.03914
+adm_slip-shift,max_delays_ns,8
+adm_slip-shift,period_ns,8.695
+adm_slip-shift,power_mw,52.689
+adm_slip-shift,setup_slack_ns,0.156516
+adm_slip-shift,synth_cells,99380
+adm_slip-shift,timed_endpoints,99234
+adm_slip-shift,wire_length_um,4.13634e+06

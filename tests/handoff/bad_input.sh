@@ -2,8 +2,11 @@
 # usage: tests/handoff/bad_input.sh [HANDOFF_DIR] [FINAL_ODB]
 # The check must fail on views with one signal pin moved to the wrong edge in the
 # abstract, a fast func view written the stock way, with the SDC's driving cell
-# and load (as the late and the early view), and the late slow shift view given
-# as the early one, whose hold is then optimistic.
+# and load (as the late and the early view), and a slow shift early view whose
+# scan outputs come 30 ps later than the block's earliest, so that its hold is
+# optimistic by twice the check's tolerance. (Giving the late view as the early
+# one, as before, is optimistic by the late and early gap of the database: 18.1
+# ps on run c3, but 3.8 ps on the views of release 1.1, under the tolerance.)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -17,7 +20,22 @@ for item in adm.v spef lib/adm_func_slow.lib lib/adm_shift_slow.lib lib/adm_shif
     lib/adm_func_slow_early.lib lib/adm_shift_fast_early.lib; do
   ln -s "$(realpath "$views/$item")" "$out/views/$item"
 done
-ln -s "$(realpath "$views/lib/adm_shift_slow.lib")" "$out/views/lib/adm_shift_slow_early.lib"
+# every clock-to-output value of the tst_so pins 0.030 ns later
+awk '
+  /^ *pin\(/ { scan_out = ($0 ~ /pin\("tst_so\[/) }
+  scan_out && /^ *cell_(rise|fall)\(/ { delay = 1 }
+  scan_out && delay && /^ *values\(/ {
+    match($0, /"[^"]*"/)
+    split(substr($0, RSTART + 1, RLENGTH - 2), numbers, ", *")
+    later = ""
+    for (i = 1; i in numbers; i++) later = later (i > 1 ? ", " : "") sprintf("%.5f", numbers[i] + 0.030)
+    $0 = substr($0, 1, RSTART) later substr($0, RSTART + RLENGTH - 1)
+    moved++
+    delay = 0
+  }
+  { print }
+  END { if (moved == 0) { print "bad_input: no tst_so delay table found" > "/dev/stderr"; exit 1 } }' \
+  "$views/lib/adm_shift_slow_early.lib" > "$out/views/lib/adm_shift_slow_early.lib" || exit 1
 
 # up_rx_data[0] from the west edge to the east edge, at the same height
 width=$(awk '/^  SIZE/ { print $2 }' "$views/adm.lef")
