@@ -603,7 +603,7 @@ finishing and GDS 3). ``eco/footprint.py`` on that database and on the
 moved or resized and no net with other shapes: run c4 rebuilt release 1.0
 cell for cell and wire for wire.
 
-``make eco_slip`` then took 145 minutes, while run slip10 shared the machine
+``make eco_slip`` then took 145 minutes, while run slip10 ran beside it
 at low priority: synthesis of the patched copy and the proof 4 minutes, the
 patch 3, the route 30, the first locked repair pass 30, passes 2 to 5 17,
 34, 22 and 3, finishing and GDS 3. Its patch report and pass logs are those
