@@ -601,6 +601,10 @@ Not checked
   the sign-off's parasitics, not on every port.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
+- Inside the block, seven nets into SRAM address inputs break the antenna
+  ratio of 200 once the SRAMs' own part behind the pin is counted (201.5 to
+  235.1, runs c3 and c4, ``runs/antenna_strict.rst``); the sign-off's check
+  leaves that part out. Not repaired in either release.
 - The port check compares the views at an output load of 1 fF. The slope of
   the func views' load tables is the tool's and was not compared with the
   block's own timing. The shift views' tables were measured at each load.

@@ -260,6 +260,20 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna, DRC 0 of 862 rules, LVS clean
      - 1,251,930
      - eco_slip.rst, eco_footprint_c4.txt, ir/c4_*.png
+   * - ``antrial``
+     - c4's database; ``eco/antenna_pins.tcl`` on a copy: a diode beside each of the 7 SRAM address pins over the antenna ratio with the SRAMs' own part counted
+     - detailed route of 16 nets (trial, no GDS)
+     - not run
+     - not run
+     - not run
+     - 0 (incremental)
+     - 0 router, 0 antenna, 0 of 1,916 macro pins over (``pins.sh``); DRC and LVS not run
+     - 1,251,968 (c4 and 7 diodes of 5.44 um2)
+     - antenna_strict.rst, antenna_trial_footprint.txt
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.
+
+Probes of finished databases that are not flow runs: antenna_strict.rst
+(antenna ratios at the SRAM inputs with the SRAMs' own part counted, on the
+databases and GDS of runs c3 and c4).

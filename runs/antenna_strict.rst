@@ -1,0 +1,111 @@
+Antennas at the SRAM inputs
+===========================
+
+Found after run c4, on the final databases of run c3 (release 1.0) and run c4
+(release 1.1): seven nets into SRAM address inputs break the kit's cumulative
+antenna ratio of 200 once the part that the SRAM's own wiring takes is
+counted. Sign-off's antenna check passed both databases with 0 nets
+(``check_antennas`` on the final database), and the flow's antenna repair put
+no diode on these nets. Not repaired in either release; ``signoff/pending``
+lists the item with a ``tool:`` reason.
+
+What was run
+------------
+
+``tests/antenna_strict/pins.sh DATABASE OUT`` on ``c3/6_final.odb`` and
+``slip/6_final.odb`` of run c4's build (23 seconds each). For every net that
+reaches a macro input, it runs ``check_antennas -net NET -verbose`` and adds,
+at each pin of the 14 SRAMs, the cumulative ratio that the SRAM's abstract
+gives for its own wiring behind the pin (``ANTENNAMAXAREACAR``) to the
+cumulative ratio of the block's route; a pin fails where the sum is over the
+ratio that ``check_antennas`` requires at that layer (200 until a diffusion is
+joined). Run c4::
+
+   antenna macro pins: u_ulr1.u_macro/A_ADDR[5] on net20622: 235.1 = route 164.9 + macro 70.2 (required 200)
+   antenna macro pins: u_tul1.u_macro/A_ADDR[7] on net28684: 223.5 = route 160.8 + macro 62.7 (required 200)
+   antenna macro pins: u_cwd.u_macro/A_ADDR[4] on net18667: 213.9 = route 152.2 + macro 61.6 (required 200)
+   antenna macro pins: u_ulr1.u_macro/A_ADDR[3] on net20620: 211.7 = route 190.8 + macro 20.9 (required 200)
+   antenna macro pins: u_dlr1.u_macro/A_ADDR[0] on net22811: 210.0 = route 164.8 + macro 45.2 (required 200)
+   antenna macro pins: u_ulr1.u_macro/A_ADDR[4] on net20621: 207.6 = route 146.0 + macro 61.6 (required 200)
+   antenna macro pins: u_dlr0.u_macro/A_ADDR[1] on net18711: 201.5 = route 161.8 + macro 39.7 (required 200)
+   antenna macro pins: 1916 pins, 7 over the required ratio
+   antenna macro pins: 0 passed, 1 failed
+
+Run c3 gives the same seven lines: the ECO of release 1.1 did not touch these
+nets. Each net is one buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``) driving one
+SRAM pin, with no antenna diode; its route climbs to Metal4 or Metal5, and
+its long Metal3 or Metal4 stretch reaches the pin before the driver's drain
+is joined.
+
+``tests/antenna_strict/run.sh GDS OUT`` reads the GDS instead, with the
+kit's antenna deck changed in three places, written into ``OUT`` at each
+run: the deck's exemption of a whole net that has any diode area on it is
+dropped, and at each metal level a gate counts as protected only if a diode
+over 0.16 um2 is joined to it by the metal made up to that level, as during
+manufacture; the include files are read from the kit. It took 14 minutes a
+GDS on one core. On both runs' GDS it gives the same 62 items on 14 gate
+polygons (two a pin), all inside the SRAMs, 28 to 47 um from their pin rows.
+Run c4::
+
+   antenna strict: gate at (719.755, 502.550) um, first over at Ant.b_Metal4, cumulative ratio 235.5 (limit 200)
+   antenna strict: gate at (1339.845, 1164.090) um, first over at Ant.b_Metal3, cumulative ratio 223.8 (limit 200)
+   antenna strict: gate at (1554.475, 1590.870) um, first over at Ant.b_Metal2, cumulative ratio 214.2 (limit 200)
+   antenna strict: gate at (2173.495, 515.610) um, first over at Ant.b_Metal4, cumulative ratio 210.4 (limit 200)
+   antenna strict: gate at (719.755, 507.210) um, first over at Ant.b_Metal4, cumulative ratio 208.0 (limit 200)
+   antenna strict: gate at (696.805, 510.950) um, first over at Ant.b_Metal4, cumulative ratio 205.0 (limit 200)
+   antenna strict: gate at (1676.695, 517.750) um, first over at Ant.b_Metal4, cumulative ratio 201.8 (limit 200)
+   antenna strict: 14 gate polygons over 200
+   antenna strict: 0 passed, 1 failed
+
+(each pin's second gate polygon, with the same ratio, left out here). The
+two readings agree within 0.4 of a ratio on six pins. The seventh, 205.0 in
+the GDS against 211.7 by ``pins.sh``, is ``u_ulr1``'s ``A_ADDR[3]``: both give
+its Metal4 a ratio of 154.63, and they split the rest between the route's
+lower metals and the macro differently. The worst gate's Metal4 ratio in the
+GDS, 160.77, likewise equals that of ``check_antennas`` on ``net20622``.
+
+Both scripts fail on these databases, which is their bad input seen to fail.
+``pins.sh`` passes on the trial repair below; ``run.sh`` has not been seen to
+pass. Neither is part of ``make signoff``.
+
+The kit's antenna deck as shipped, run with KLayout on run c4's GDS (14
+minutes), gives no item: it exempts any net with a diffusion on it, and each
+of these nets has its driver's drain. Sign-off's DRC does not run the
+antenna deck (none of the decks in its run names an antenna rule), and its
+antenna group is ``check_antennas`` on the database.
+
+Cause
+-----
+
+``check_antennas`` counts the block's route from the pin outwards and leaves
+out ``ANTENNAMAXAREACAR``, so a route of up to 200 passes at a pin whose
+macro already takes 20.9 to 70.2 of the ratio. The flow's antenna repair
+judges by the same check, so these nets got no diode.
+
+Trial repair
+------------
+
+``eco/antenna_pins.tcl`` (run ``antrial``) on a copy of run c4's final
+database, with the list that ``pins.sh`` wrote, at 4 threads: a
+``sg13g2_antennanp`` placed 3 um outside the macro's pin edge and legalized
+with every other cell locked (it landed 13 to 40 um from its pin), the seven
+nets and the 9 nets that cross the diodes routed again, 11 minutes in all
+(detailed route 6 minutes 40 seconds)::
+
+   antenna pins: 7 diodes, 7 nets of theirs and 9 nets that cross them routed again
+   [INFO ANT-0002] Found 0 net violations.
+   antenna macro pins: 1916 pins, 0 over the required ratio
+   antenna macro pins: 1 passed, 0 failed
+
+The router left no marker. ``eco/footprint.py`` against run c4
+(``antenna_trial_footprint.txt``): 7 cells added, none moved, removed or
+resized, 51 nets with other shapes, 123 um more wire.
+
+Not done
+--------
+
+- The trial is not the release. Taken into a release, it changes both
+  releases' databases and needs their whole sign-off again (timing, DRC and
+  LVS of the trial's database were not run, nor ``run.sh`` on its GDS).
+- ``run.sh`` was run on the GDS of runs c3 and c4, ``pins.sh`` on their
+  databases and on the trial's, not on those of later runs.

@@ -75,6 +75,22 @@ flops passes four buffers that successive repair passes put in one after the
 other (a `buf_8`, a `buf_4`, a `buf_8` and a `buf_2`); it meets recovery by
 5.29 ns, and fewer cells would have done.
 
+Open in both releases, found after run c4 by a probe (`runs/antenna_strict.rst`):
+seven SRAM address inputs break the kit's cumulative antenna ratio of 200 in
+the GDS (201.5 to 235.1; the worst `u_ulr1`'s `A_ADDR[5]`), once the ratio
+that each SRAM's own wiring behind the pin takes (its abstract's
+`ANTENNAMAXAREACAR`, 20.9 to 70.2) is added to that of the block's route.
+Sign-off's antenna check (`check_antennas`) leaves the macro's part out and
+passes them, and so did the flow's antenna repair, which put no diode on
+these nets. `signoff/pending` lists the item with a `tool:` reason;
+`tests/antenna_strict/pins.sh` and `tests/antenna_strict/run.sh` (a stricter
+reading of the kit's antenna deck on the GDS) stand in for it and fail on
+both releases. The repair, a diode beside each of these pins and a new
+route of their nets, was tried on a copy of run c4's database
+(`eco/antenna_pins.tcl`, run antrial: 7 diodes, 16 nets routed again, no
+router marker, `pins.sh` passes); it is in neither release, whose databases
+it would change, and its timing, DRC and LVS were not run.
+
 Release 1.0's RTL, constraints and flow scripts are unchanged, and run c4
 rebuilt the database of run c3 cell for cell and wire for wire on its way
 (`eco/footprint.py` on both: nothing added, moved or routed again). With the
@@ -95,7 +111,7 @@ names another run.
 | electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items) | met |
 | hold buffers | under 10% of cell area | 529 buffers, 0.69% (`tests/hold_area.tcl`) | met |
 | static IR drop | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 0.96% func (`VSS`, 11.5 mV, `test=workload`, 112.6 mW), 0.45% shift (`VSS`, 5.4 mV, `test=shift_random`, 52.7 mW) | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0, LVS 12 of 12 items | met |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 7 address inputs over 200 (201.5 to 235.1; `tests/antenna_strict/pins.sh` on run c4's database) | met by sign-off; antennas open (above) |
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | ECO: start cells moved | 0 | 0 (frozen: pins, outline and placement unchanged) | met |
 | ECO: cells added | at most 1,000 (estimate about 750; twice would allow 1,500) | 789 by the sign-off's count (880 with the 91 antenna diodes, `runs/eco_footprint_c4.txt`) | met |
@@ -148,6 +164,10 @@ read-back (`make handoff`, `make check_handoff`) and the integration notes
 - Mutants: 3 of 30 and 4 of 20 survive the sign-off draws; the same
   mutations are answered with a reason in `runs/mutants_second.rst`. MBIST on the final netlist is judged by the sign-off's
   gate-level runs of `test=mbist`, not by a script of the project's own.
+- Seven SRAM address inputs break the antenna ratio once the SRAMs' own
+  part is counted (201.5 to 235.1 against 200), in release 1.0 as in
+  release 1.1; sign-off's check leaves that part out (section Release 1.1,
+  `runs/antenna_strict.rst`). Not repaired.
 - The lock check reads "not applicable" in a clean checkout that has no
   copy of the locked limits beside it; the release runs, started from the
   project's checkout, ran it and passed it.
@@ -192,6 +212,9 @@ rel in `runs/clock_trees.rst`, and the wire model in `runs/rc_calibration.rst`.
 | `make eco_copy`, `make eco_synth`, `make eco_slip` | the patched copy of RTL and bench, its synthesis, and the ECO of release 1.1 on the final database of release 1.0 (variant `slip`) |
 | `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, each as a late and an early library, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
 | `openroad -python -no_init eco/footprint.py BEFORE.odb AFTER.odb REPORT` | an ECO's footprint for its run record: cells added, removed, moved and resized, nets added and routed again, wire length a layer (`runs/eco_footprint_c4.txt`) |
+| `bash tests/antenna_strict/pins.sh ODB OUT` | every macro input pin: the cumulative antenna ratio of the route (`check_antennas`) plus the macro's own from its abstract, against the required ratio; fails on both releases (`runs/antenna_strict.rst`) |
+| `ANT_IN=ODB ANT_PINS=PINS_OUTPUT ANT_OUT=DIR openroad -no_init -exit -threads 4 eco/antenna_pins.tcl` | the trial antenna repair: a diode beside each macro pin that `pins.sh` listed, on a copy of a final database; not part of `make signoff` |
+| `bash tests/antenna_strict/run.sh GDS OUT` | the kit's antenna deck with a diode counted only where the metal made so far joins it, on a final GDS (about 14 minutes); fails on both releases |
 | `bash tests/clock_trees.sh ODB SPEF_DIR OUT` | insertion delay, skew, SRAM lead and delay split of every clock tree (`runs/clock_trees.rst`) |
 | `make picture PICTURE_ODB=...`, `make congestion` | layout pictures of a database (800 and 3,000 pixels wide), and the global-route usage per gcell of `5_1_grt.odb` |
 
