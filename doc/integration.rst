@@ -22,8 +22,9 @@ upstream TX, 3 downstream TX, each set when its FIFO drops a word because it
 is full. It also corrects the upstream TX restart after an underflow
 (specification, section Full FIFOs). Both come as a functional ECO on the
 final database of run ``c3`` (``runs/eco_slip.rst``); the database of release
-1.1 is that of run ``c4``, ``make signoff`` from a clean checkout, which
-rebuilds run ``c3`` and applies the ECO (``make eco_slip``). Its views are
+1.1 is that of run ``c5`` (equal to that of run ``c4`` cell for cell and wire
+for wire), ``make signoff`` from a clean checkout of d70b8dc, which rebuilds
+run ``c3`` and applies the ECO (``make eco_slip``). Its views are
 made by ``make handoff FLOW_VARIANT=slip HANDOFF_SIGNOFF=build/signoff/adm_slip-func
 HANDOFF_SIGNOFF_SHIFT=build/signoff/adm_slip-shift``.
 
@@ -582,6 +583,8 @@ tester's wait of section Scan stays as it is. On these views the late
 library given as the early one is only 3.8 ps optimistic at the slow shift
 corner, under the check's tolerance, so the check's bad input now moves every
 scan output of the early slow shift view 30 ps later instead.
+The views of run ``c5`` read back the same way, and this bad input was
+caught on them.
 
 Not checked
 -----------
@@ -592,7 +595,8 @@ Not checked
   and the worst hold slack +0.056 ns in func and +0.039 ns in shift and
   capture (fast corner). Both variants gave SIGNOFF PASS, with DRC and LVS
   clean.
-- Release 1.1's figures are those of run ``c4`` (section Release 1.1).
+- Release 1.1's figures are those of run ``c4`` (section Release 1.1), which
+  run ``c5`` repeated on the same databases.
   The tables of the other sections (supply currents, clock arrivals, the
   ideal-clock error) were not measured again on it; the ECO changed no
   port, tap, budget or clock tree root, and its power rose by 0.3 mW.

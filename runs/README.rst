@@ -260,6 +260,16 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna, DRC 0 of 862 rules, LVS clean
      - 1,251,930
      - eco_slip.rst, eco_footprint_c4.txt, ir/c4_*.png
+   * - ``c5``
+     - ``make signoff`` from a clean checkout of d70b8dc: release 1.0 rebuilt and the ECO applied, both databases equal to c4's
+     - GDS, SIGNOFF PASS of adm_slip in both variants (30 checks each), own checks; 20 of 20 steps
+     - +0.157 (func); +0.405 in shift and capture
+     - 0
+     - +0.039 (shift, fast)
+     - 0 (incremental)
+     - 0 router, 0 antenna, DRC 0 of 862 rules, LVS clean
+     - 1,251,930
+     - eco_slip.rst
    * - ``antrial``
      - c4's database; ``eco/antenna_pins.tcl`` on a copy: a diode beside each of the 7 SRAM address pins over the antenna ratio with the SRAMs' own part counted
      - detailed route of 16 nets (trial, no GDS)

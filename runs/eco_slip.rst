@@ -659,12 +659,42 @@ its bad input caught; chains and groups (10,591 scan flops, chains of 644 to
 and its bad input. The whole command took 5 hours 33 minutes.
 
 
+Run c5: make signoff of the fixed bad input
+-------------------------------------------
+
+Run ``c5`` is ``make signoff`` from a clean checkout of commit d70b8dc, set up
+as run c4 (``build/`` an empty link under ``/var/cache``, the locked limits
+beside the checkout, eight flow threads and seven sign-off jobs a variant),
+with nothing else running beside it but probes of run c4's database
+(``antenna_strict.rst``: single-thread, and one trial route at 4 threads for
+11 minutes). Its only change from run c4's commit is
+the bad input of the hand-off read-back. It took 5 hours 35 minutes: the flow to release 1.0's GDS 63 minutes, ``make eco_slip`` 134 minutes (five locked repair passes), both sign-off variants side by side 110 minutes (DRC 5,970 s in func), the own steps 28 minutes.
+
+``eco/footprint.py`` found run c5's ``c3/6_final.odb`` and
+``slip/6_final.odb`` equal to run c4's (no cell added, removed, moved or
+resized, no net with other shapes). Its sign-off gave::
+
+   SIGNOFF PASS adm_slip-func: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS adm_slip-shift: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the same groups, items and figures as run c4 (``setup_slack_ns=0.15652
+hold_slack_ns=0.03914``, 112.6 mW func), and the lock ran and passed. Its
+``--record`` left ``runs/signoff.csv`` as run c4 had written it.
+The project's own steps then ran on its database, and ``make signoff``
+ended::
+
+   signoff: 20 passed, 0 failed
+
+The bad input of the hand-off read-back was caught::
+
+   shift slow: 64 port slacks, worst difference +30.0 ps at tst_so[0] hold, 16 over 15 ps
+   handoff_bad: 1 passed, 0 failed (the bad views were caught)
+
+Every other step gave the same lines as in run c4.
+
 Not run
 -------
 
-- ``make signoff`` from a clean checkout of the commit with the new bad
-  input of the hand-off read-back; its steps other than that bad input are
-  those of run c4, and the new bad input was run on run c4's views.
 - The bad input's earlier fault (the late library as the early one) was not
   run again on run c3's views with the new script; the new fault does not
   depend on the database.

@@ -33,22 +33,22 @@ with the locked limits, a `[frozen]` table on the database of run c3 and the
 ECO's own goals (no start cell moved, at most 1,000 cells added, at most
 3,500 nets routed again).
 
-Release 1.1 is signed off on the database of run c4: `make signoff` from a
-clean checkout of commit f1a27a8 (build/ an empty link under `/var/cache`,
+Release 1.1 is signed off on the database of run c5: `make signoff` from a
+clean checkout of commit d70b8dc (build/ an empty link under `/var/cache`,
 the locked limits beside the checkout) rebuilt release 1.0's database,
 applied the ECO and gave SIGNOFF PASS for `adm_slip-func` and
 `adm_slip-shift`, 30 checks passed each, DRC (862 rules of the kit's deck, 0
 violations) and LVS clean, the lock compared and passed, the ECO's goals met
 (0 start cells moved, 789 cells added, 2,758 nets routed again), with
-`--record` (`runs/signoff.csv`). The project's own checks on its database
-passed, with one exception in a check's own test: the bad input of the
-hand-off read-back was not caught on the views of release 1.1. That bad
-input gave the late slow shift library as the early one, which is only 3.8
-ps optimistic on these views (18.1 ps on run c3), under the check's 15 ps
-tolerance; the views themselves read back within 0.3 ps. The bad input now
-moves the scan outputs of the early view 30 ps, and on run c4's views it is
-caught. So `make signoff` of run c4 counted 19 steps passed and 1 failed (`hand-off views read back`), in 5 hours 33 minutes; a whole `make signoff`
-from a clean checkout of the commit with the new bad input has not run.
+`--record` (`runs/signoff.csv`). Every one of the project's own steps on its
+database passed, the hand-off read-back and its bad input included: 20 of 20
+steps, in 5 hours 35 minutes. Run c5's databases equal those of run c4 (commit f1a27a8)
+cell for cell and wire for wire (`eco/footprint.py`), and so do its
+figures; run c4 had failed only the bad input of the hand-off read-back,
+which was too weak on these views and was changed before run c5
+(`runs/eco_slip.rst`). The commits after d70b8dc add records, documents and
+the antenna probes of `tests/antenna_strict` with a trial repair, none of
+which `make signoff` runs.
 
 Before run c4, three sign-off attempts each failed on a different fault, and
 each fault was fixed with its reason (`runs/eco_slip.rst`):
@@ -59,6 +59,7 @@ each fault was fixed with its reason (`runs/eco_slip.rst`):
 | 2 | slip8 after 3 repair passes | electrical: fanout over 8 at 5 drivers, one reset pin at 2.694 ns slew (2.507 ns) | copied gates kept all their loads, the repair stage read no slew on input pins; passes 4 to 6 split such nets and read every input pin of the ECO's nets |
 | 3 | slip8 after 6 passes | every group but DRC, both variants: parasitics, electrical (`port_buffers`: `rst_tst_n`), and every check that reads the netlist | a new net took the name of a cell, and a copied gate met port `rst_tst_n` with no buffer between; both fixed in f1a27a8's scripts |
 | 4 | c4 (`make signoff`, clean checkout of f1a27a8) | SIGNOFF PASS in both variants; of the project's steps, the hand-off read-back's bad input was not caught (an own check's test, fixed after the run) | every group passed; see above |
+| 5 | c5 (`make signoff`, clean checkout of d70b8dc) | nothing: SIGNOFF PASS in both variants and 20 of 20 steps | the bad input of the hand-off read-back moves the scan outputs of the early view 30 ps |
 
 Seen and left open: after an underflow in the middle of a frame (the core
 stalling while the downstream port runs), the downstream TX port half restarts
@@ -91,19 +92,19 @@ route of their nets, was tried on a copy of run c4's database
 router marker, `pins.sh` passes); it is in neither release, whose databases
 it would change, and its timing, DRC and LVS were not run.
 
-Release 1.0's RTL, constraints and flow scripts are unchanged, and run c4
-rebuilt the database of run c3 cell for cell and wire for wire on its way
+Release 1.0's RTL, constraints and flow scripts are unchanged, and runs c4
+and c5 rebuilt the database of run c3 cell for cell and wire for wire on its way
 (`eco/footprint.py` on both: nothing added, moved or routed again). With the
 bench of release 1.1, release 1.0 fails run `test=slip` (its upstream TX
 restart), so its bench, gate-level, coverage and mutant checks stand in
 `signoff/pending`.
 
-The table gives each target of release 1.1 against run c4 (`make signoff`
-from a clean checkout of commit f1a27a8, sign-off of `adm_slip` in both
+The table gives each target of release 1.1 against run c5 (`make signoff`
+from a clean checkout of commit d70b8dc, sign-off of `adm_slip` in both
 variants and the project's own checks on its final database), unless a row
-names another run.
+names another run. Run c4 gave the same figures on the same databases.
 
-| target | limit | measured (run c4) | state |
+| target | limit | measured (run c5) | state |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | func setup +0.157 ns at the slow corner (1.8% of the period; `u_cfg.u_regs.ul_offset_q[2]` to SRAM `u_tul1`), typical and fast corners met | met |
 | setup in shift and capture | no miss | +0.405 ns at the slow corner | met |
@@ -111,7 +112,7 @@ names another run.
 | electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items) | met |
 | hold buffers | under 10% of cell area | 529 buffers, 0.69% (`tests/hold_area.tcl`) | met |
 | static IR drop | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 0.96% func (`VSS`, 11.5 mV, `test=workload`, 112.6 mW), 0.45% shift (`VSS`, 5.4 mV, `test=shift_random`, 52.7 mW) | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 7 address inputs over 200 (201.5 to 235.1; `tests/antenna_strict/pins.sh` on run c4's database) | met by sign-off; antennas open (above) |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 7 address inputs over 200 (201.5 to 235.1; `tests/antenna_strict/pins.sh` on run c4's database, equal to run c5's) | met by sign-off; antennas open (above) |
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | ECO: start cells moved | 0 | 0 (frozen: pins, outline and placement unchanged) | met |
 | ECO: cells added | at most 1,000 (estimate about 750; twice would allow 1,500) | 789 by the sign-off's count (880 with the 91 antenna diodes, `runs/eco_footprint_c4.txt`) | met |
@@ -119,7 +120,7 @@ names another run.
 | die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, unchanged | met |
 | cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 48,800 logic cells, 10,599 registers | met against the limit, over the estimate (specification, section Size) |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.43 to 25.30%, chains of 644 to 672 flops, 39 lockup latches | met |
-| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.3 ps (late library for setup, early library for hold); the old bad input was not caught (above), the new one is | met for the views; the bad input fixed after the run |
+| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.3 ps (late library for setup, early library for hold); bad input caught | met |
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks | met |
 | global-route overflow | 0 | 0 (incremental routes) | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
@@ -129,7 +130,7 @@ names another run.
 | forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 53 epochs (patched RTL) | met |
 | four-state reset | no unknown after reset | passes on the patched RTL, bad input caught | met |
 
-Runs are described in `runs/README.rst`; the ECO and run c4 in
+Runs are described in `runs/README.rst`; the ECO and runs c4 and c5 in
 `runs/eco_slip.rst`, its footprint in `runs/eco_footprint_c4.txt`.
 
 ## Release 1.0
