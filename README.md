@@ -48,7 +48,8 @@ figures; run c4 had failed only the bad input of the hand-off read-back,
 which was too weak on these views and was changed before run c5
 (`runs/eco_slip.rst`). The commits after d70b8dc add records, documents and
 the antenna probes of `tests/antenna_strict` with a trial repair, none of
-which `make signoff` runs.
+which `make signoff` runs, and the two antenna rows of `signoff/pending`
+(sign-off's antenna check passes under them, and it says so in a note).
 
 Before run c4, three sign-off attempts each failed on a different fault, and
 each fault was fixed with its reason (`runs/eco_slip.rst`):
