@@ -179,6 +179,8 @@ module adm #(
     wire [35:0] dn_tx_word;
     wire [5:0]  dn_tx_fill;
     wire        up_rx_mark;
+    wire [3:0]  fifo_slip;
+    wire        up_tx_restart;
 
     port_fifo #(
         .READ_MODE (0)
@@ -198,7 +200,9 @@ module adm #(
         .rd_mark       (1'b0),
         .rd_data       (up_rx_rd_data),
         .rd_count      (up_rx_rd_count),
-        .rd_peer_reset (up_rx_peer_reset)
+        .rd_peer_reset (up_rx_peer_reset),
+        .slip          (fifo_slip[0]),
+        .wr_restart    ()
     );
 
     port_fifo #(
@@ -219,7 +223,9 @@ module adm #(
         .rd_mark       (1'b0),
         .rd_data       (up_tx_word),
         .rd_count      (),
-        .rd_peer_reset ()
+        .rd_peer_reset (),
+        .slip          (fifo_slip[2]),
+        .wr_restart    (up_tx_restart)
     );
 
     port_fifo #(
@@ -240,7 +246,9 @@ module adm #(
         .rd_mark       (1'b0),
         .rd_data       (dn_rx_rd_data),
         .rd_count      (dn_rx_rd_count),
-        .rd_peer_reset (dn_rx_peer_reset)
+        .rd_peer_reset (dn_rx_peer_reset),
+        .slip          (fifo_slip[1]),
+        .wr_restart    ()
     );
 
     port_fifo #(
@@ -261,7 +269,9 @@ module adm #(
         .rd_mark       (up_rx_mark),
         .rd_data       (dn_tx_word),
         .rd_count      (),
-        .rd_peer_reset ()
+        .rd_peer_reset (),
+        .slip          (fifo_slip[3]),
+        .wr_restart    ()
     );
 
     assign up_tx_k = up_tx_word[35:32];
@@ -393,6 +403,7 @@ module adm #(
         .dn_missed     (dn_missed),
         .dn_tx_fill    (dn_tx_fill),
         .dn_rx_arrival (dn_rx_arrival),
+        .fifo_slip     (fifo_slip),
         .vs_first      (vs_first),
         .vs_last       (vs_last),
         .dl_delay      (dl_delay),
@@ -825,6 +836,7 @@ module adm #(
         .frm_bfn       (frm_bfn),
         .up_sync       (up_sync),
         .dn_sync       (dn_sync),
+        .restart       (up_tx_restart),
         .ul_offset     (ul_offset),
         .ul_copy       (ul_copy),
         .vs_first      (vs_first),

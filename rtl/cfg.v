@@ -43,6 +43,7 @@ module cfg #(
     input  wire        dn_missed,
     input  wire [5:0]  dn_tx_fill,
     input  wire [4:0]  dn_rx_arrival,
+    input  wire [3:0]  fifo_slip,
 
     output wire [5:0]  vs_first,
     output wire [5:0]  vs_last,
@@ -205,12 +206,13 @@ module cfg #(
 
     wire write_in_rw = (job_first >= 32'h001) & (job_end <= 32'h00C);
     wire write_in_counters = (job_first >= 32'h00E) & (job_end <= 32'h012);
+    wire write_in_slips = (job_first == 32'h016) & (job_end == 32'h016);
     wire write_in_cfg = (job_first >= CARRIER_CFG) & (job_end <= CARRIER_CFG + CARRIER_SPAN);
     wire write_in_size = (job_first >= CARRIER_SIZE) & (job_end <= CARRIER_SIZE + CARRIER_SPAN);
     wire write_in_flags = (job_first >= CARRIER_FLAGS) & (job_end <= CARRIER_FLAGS + CARRIER_SPAN);
-    wire write_ok = write_in_rw | write_in_counters | write_in_cfg | write_in_size | write_in_flags;
+    wire write_ok = write_in_rw | write_in_counters | write_in_slips | write_in_cfg | write_in_size | write_in_flags;
     wire table_ok = (job_first >= 32'h100) & (job_end <= 32'h2FF);
-    wire read_in_globals = (job_first <= 32'h015);
+    wire read_in_globals = (job_first <= 32'h016);
     wire read_in_cfg = (job_first >= CARRIER_CFG) & (job_first <= CARRIER_CFG + CARRIER_SPAN);
     wire read_in_size = (job_first >= CARRIER_SIZE) & (job_first <= CARRIER_SIZE + CARRIER_SPAN);
     wire read_in_flags = (job_first >= CARRIER_FLAGS) & (job_first <= CARRIER_FLAGS + CARRIER_SPAN);
@@ -438,6 +440,7 @@ module cfg #(
         .dn_tx_fill     (dn_tx_fill),
         .dn_rx_arrival  (dn_rx_arrival),
         .swap_hfn       (swap_hfn),
+        .fifo_slip      (fifo_slip),
         .vs_first       (vs_first),
         .vs_last        (vs_last),
         .dl_delay       (dl_delay),

@@ -20,6 +20,7 @@ module cfg_regs (
     input  wire [5:0]  dn_tx_fill,
     input  wire [4:0]  dn_rx_arrival,
     input  wire [7:0]  swap_hfn,
+    input  wire [3:0]  fifo_slip,
     output wire [5:0]  vs_first,
     output wire [5:0]  vs_last,
     output wire [3:0]  dl_delay,
@@ -41,6 +42,7 @@ module cfg_regs (
     localparam ADDR_DN_TX_FILL = 8'h13;
     localparam ADDR_DN_RX_ARRIVAL = 8'h14;
     localparam ADDR_SWAP_HFN = 8'h15;
+    localparam ADDR_FIFO_SLIPS = 8'h16;
 
     // vendor range
     wire       vs_range_clk;
@@ -190,6 +192,17 @@ module cfg_regs (
         end
     endgenerate
 
+    // FIFO slips, upstream RX, downstream RX, upstream TX, downstream TX
+    reg  [3:0] slips_q;
+    wire [3:0] slips_clear = (reg_wr_en & (reg_addr == ADDR_FIFO_SLIPS)) ? reg_wr_data[3:0] : 4'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            slips_q <= 4'd0;
+        else
+            slips_q <= (slips_q & ~slips_clear) | fifo_slip;
+    end
+
     // read mux
     wire [15:0] status = {10'd0, commit_pending, tables_busy, ul_bank, dl_bank, dn_sync, up_sync};
 
@@ -217,6 +230,7 @@ module cfg_regs (
             ADDR_DN_TX_FILL:    rd_data = {10'd0, dn_tx_fill};
             ADDR_DN_RX_ARRIVAL: rd_data = {11'd0, dn_rx_arrival};
             ADDR_SWAP_HFN:      rd_data = {8'd0, swap_hfn};
+            ADDR_FIFO_SLIPS:    rd_data = {12'd0, slips_q};
             default:            rd_data = 16'h0000;
         endcase
     end

@@ -16,7 +16,9 @@ module port_fifo #(
     input         rd_mark,
     output [35:0] rd_data,
     output [5:0]  rd_count,
-    output        rd_peer_reset
+    output        rd_peer_reset,
+    output        slip,
+    output        wr_restart
 );
 
     localparam READ_CORE  = 0;
@@ -74,6 +76,21 @@ module port_fifo #(
     assign k28_5_in = wr_data[35] & (wr_data[31:24] == 8'hBC);
     assign write = wr_en & ~full & ~wr_clear & wr_accept;
     assign wptr_next = wptr_q + {5'd0, write};
+
+    // slip, a word dropped because the FIFO is full
+    wire wr_slip = wr_en & full & ~wr_clear;
+
+    // A reset of the reader moves the synchronized read pointer up to a cycle
+    // before the clear arrives, which can show a false full for that cycle, so
+    // a slip is held a cycle and dropped if the clear comes.
+    reg  wr_slip_q;
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n)
+            wr_slip_q <= 1'b0;
+        else
+            wr_slip_q <= wr_slip;
+    end
 
     // The downstream TX half takes no word after a clear or a lost word until
     // the next hyperframe start, so its port half never starts inside a frame.
@@ -230,6 +247,47 @@ module port_fifo #(
 
             assign wr_fill = 6'd0;
 
+            // Slips reach the core as a toggle. A reset of either half can move
+            // the toggle or the flops behind it, so no slip is taken while the
+            // reader is cleared and for three cycles after.
+            reg       slip_toggle_q;
+            wire      slip_toggle_sync;
+            reg       slip_toggle_seen_q;
+            reg       slip_edge_q;
+            reg [1:0] slip_arm_q;
+
+            always @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n)
+                    slip_toggle_q <= 1'b0;
+                else if (wr_slip)
+                    slip_toggle_q <= ~slip_toggle_q;
+            end
+
+            sync_2ff u_sync_slip (
+                .clk   (rd_clk),
+                .rst_n (rd_rst_n),
+                .d     (slip_toggle_q),
+                .q     (slip_toggle_sync)
+            );
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    slip_toggle_seen_q <= 1'b0;
+                    slip_edge_q <= 1'b0;
+                    slip_arm_q <= 2'd0;
+                end else begin
+                    slip_toggle_seen_q <= slip_toggle_sync;
+                    slip_edge_q <= (slip_arm_q == 2'd3) & (slip_toggle_sync ^ slip_toggle_seen_q);
+                    if (rd_clear)
+                        slip_arm_q <= 2'd0;
+                    else if (slip_arm_q != 2'd3)
+                        slip_arm_q <= slip_arm_q + 2'd1;
+                end
+            end
+
+            assign slip = slip_edge_q & ~rd_clear;
+            assign wr_restart = 1'b0;
+
         end else if (READ_MODE == READ_UP_TX) begin : g_up_tx_read
 
             localparam [1:0] WAIT = 2'd0;
@@ -240,8 +298,11 @@ module port_fifo #(
             reg [4:0] delay_q;
             wire      due;
 
+            // The port half discards what the FIFO holds while it waits, and an
+            // underflow restarts the framer at its next frame with X = 0, so that
+            // the port half starts again as at link start with the same pin delay.
             assign due = (state_q == RUN) | ((state_q == DELAY) & (delay_q == 5'd0));
-            assign read = due & (count != 6'd0) & ~rd_clear;
+            assign read = (due | (state_q == WAIT)) & (count != 6'd0) & ~rd_clear;
 
             always @(posedge rd_clk or negedge rd_rst_n) begin
                 if (!rd_rst_n) begin
@@ -277,13 +338,41 @@ module port_fifo #(
             always @(posedge rd_clk or negedge rd_rst_n) begin
                 if (!rd_rst_n)
                     data_q <= 36'd0;
-                else if (read)
+                else if (read & due)
                     data_q <= head;
                 else
                     data_q <= 36'd0;
             end
 
+            // underflow, handed to the framer as a toggle
+            reg  restart_toggle_q;
+            wire restart_toggle_sync;
+            reg  restart_toggle_seen_q;
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n)
+                    restart_toggle_q <= 1'b0;
+                else if ((state_q == RUN) & ~read & ~rd_clear)
+                    restart_toggle_q <= ~restart_toggle_q;
+            end
+
+            sync_2ff u_sync_restart (
+                .clk   (wr_clk),
+                .rst_n (wr_rst_n),
+                .d     (restart_toggle_q),
+                .q     (restart_toggle_sync)
+            );
+
+            always @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n)
+                    restart_toggle_seen_q <= 1'b0;
+                else
+                    restart_toggle_seen_q <= restart_toggle_sync;
+            end
+
+            assign wr_restart = restart_toggle_sync ^ restart_toggle_seen_q;
             assign wr_fill = 6'd0;
+            assign slip = wr_slip_q & ~wr_clear;
 
         end else if (READ_MODE == READ_DN_TX) begin : g_dn_tx_read
 
@@ -365,6 +454,8 @@ module port_fifo #(
             end
 
             assign wr_fill = wr_fill_q;
+            assign slip = wr_slip_q & ~wr_clear;
+            assign wr_restart = 1'b0;
 
         end
     endgenerate

@@ -7,6 +7,7 @@ module up_framer (
     input      [11:0] frm_bfn,
     input             up_sync,
     input             dn_sync,
+    input             restart,
     input      [7:0]  ul_offset,
     input      [63:0] ul_copy,
     input      [5:0]  vs_first,
@@ -53,8 +54,11 @@ module up_framer (
 
     assign frame_on = frm_start & up_sync & (run_q | (frm_x == 8'd0));
 
+    // after an underflow of the port half the framer starts again at X = 0
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+            run_q <= 1'b0;
+        else if (restart)
             run_q <= 1'b0;
         else if (frm_start)
             run_q <= frame_on;

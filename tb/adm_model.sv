@@ -31,6 +31,7 @@ package adm_model_pkg;
   localparam int R_DN_TX_FILL    = 'h013;
   localparam int R_DN_RX_ARRIVAL = 'h014;
   localparam int R_SWAP_HFN      = 'h015;
+  localparam int R_FIFO_SLIPS    = 'h016;
   localparam int R_CARRIER_CFG   = 'h020;
   localparam int R_CARRIER_SIZE  = 'h040;
   localparam int R_CARRIER_FLAGS = 'h060;
@@ -121,6 +122,7 @@ package adm_model_pkg;
     if (a >= R_CARRIER_CFG && a < R_CARRIER_CFG + nc) return K_RW;
     if (a >= R_CARRIER_SIZE && a < R_CARRIER_SIZE + nc) return K_RW;
     if (a >= R_CARRIER_FLAGS && a < R_CARRIER_FLAGS + nc) return K_W1C;
+    if (a == R_FIFO_SLIPS) return K_W1C;
     if (a >= 'h100 && a <= 'h2FF) return K_TABLE;
     return K_NONE;
   endfunction
@@ -772,6 +774,8 @@ package adm_model_pkg;
       end
       cnt_exact[R_DN_MISSED] = 0;
       for (int c = 0; c < 32; c++) cflags[c] = 0;
+      slips = 0;
+      slips_on = 0;
     endfunction
 
     function bit [15:0] reg_at(int a, int u);
@@ -843,6 +847,7 @@ package adm_model_pkg;
       if (a >= R_CRC_ERRORS && a <= R_DN_MISSED) return cnt[a];
       if (a >= R_CARRIER_FLAGS && a < R_CARRIER_FLAGS + 32) return {12'h0, cflags[a - R_CARRIER_FLAGS]};
       if (a == R_SWAP_HFN) return last_target;
+      if (a == R_FIFO_SLIPS) return {12'h0, slips};
       v = regs.exists(a) ? regs[a] : 16'h0;
       if (a == R_VS_RANGE && v[5:0] < 16) v[5:0] = 16;
       return v;
@@ -1340,6 +1345,8 @@ package adm_model_pkg;
       else if (k == K_CNT) begin
         cnt[a] = 0;
         cnt_exact[a] = 1;
+      end else if (k == K_W1C && a == R_FIFO_SLIPS) begin
+        slips = (slips & ~v[3:0]) | slips_on;
       end else if (k == K_W1C) cflags[a - R_CARRIER_FLAGS] = cflags[a - R_CARRIER_FLAGS] & ~v[3:0];
     endfunction
 
@@ -2556,6 +2563,12 @@ package adm_model_pkg;
 
     // clock holds and FIFO slips
 
+    // FIFO_SLIPS as the slips below set it: bit 0 upstream RX, 1 downstream RX,
+    // 2 upstream TX, 3 downstream TX; slips_on holds the FIFOs that still drop
+    // words, whose bits a clear leaves set
+    bit [3:0] slips;
+    bit [3:0] slips_on;
+
     // a held clock: its edges after hold_t[i] come hold_d[i] later
     real up_hold_t[$];
     real up_hold_d[$];
@@ -2623,6 +2636,7 @@ package adm_model_pkg;
     real dl_restart_delay;
 
     function void dl_cut_after(int n, real delay, real t);
+      slips[3] = 1;
       dl_cut_at = dl_words + n + 1;
       dl_restart_on = 1;
       dl_restart_k = up_next_k(t);
@@ -2705,6 +2719,12 @@ package adm_model_pkg;
     bit ul_late_on;
 
     function void ul_underflow(real t, int tries, bit must);
+      // the port half empties the FIFO while it waits, so only the catch-up of
+      // late core frames during its start delay fills it
+      if (!must) begin
+        slips[2] = 1;
+        slips_on[2] = 1;
+      end
       ul_late_on = 0;
       ul_wait_on = 1;
       ul_wait_k = up_next_k(t);
@@ -2730,6 +2750,7 @@ package adm_model_pkg;
         note($sformatf("upstream TX restarts at HFN %0d X 0", hfn_of(ul_wait_k)));
         if (ul_wait_must) quiet_ul = 0;
         ul_wait_on = 0;
+        slips_on[2] = 0;
         return;
       end
       if (d == 0 && k == 0 && ul_wait_tries > 1) begin
@@ -2738,22 +2759,37 @@ package adm_model_pkg;
         return;
       end
       ul_wait_on = 0;
+      slips_on[2] = 0;
       if (d == 0 && k == 0 && !ul_wait_must) begin
         note("upstream TX still waits");
         return;
       end
       fail($sformatf("upstream TX sends %08h/%h where its restart with the K28.5 word of HFN %0d X 0 is due", d, k, hfn_of(ul_wait_k)));
       ul_late_on = 1;
+      ul_late_t = t;
     endfunction
 
-    // where the frames went after a wrong restart
+    // where the frames went after a wrong restart; with ul_relearn set the
+    // monitor follows them again from a K28.5 word a hyperframe after the restart
+    bit ul_relearn;
+    real ul_late_t;
+
     function void ul_late(real t);
       int u;
-      ul_late_on = 0;
+      real d;
       u = up_at(t);
       u = u - x_of(u);
+      d = (t - up_t0[u]) / t_up;
+      if (!ul_relearn || t > ul_late_t + 128.0 * 16.0 * t_up) ul_late_on = 0;
+      else return;
       note($sformatf("upstream TX K28.5 of HFN %0d comes %0.2f word cycles after the upstream RX one, %0.2f before the slip",
-                     hfn_of(u), (t - up_t0[u]) / t_up, ul_delay_ref));
+                     hfn_of(u), d, ul_delay_ref));
+      if (!ul_relearn) return;
+      ul_mon_reset();
+      ul_delay_ref = d;
+      ulf_delay_ref = -1;
+      ul_zero_check = 0;
+      quiet_ul = 0;
     endfunction
 
     // downstream frames read from t on, and back more frames before, are not
@@ -2771,6 +2807,7 @@ package adm_model_pkg;
     function void dn_slip(real t_slip);
       int k;
       k = dn_next_k(t_slip) + 256;
+      slips[1] = 1;
       if (dn_ep.size() > 0 && dn_ep[$].end_max == NEVER) begin
         dn_unjudged(t_slip);
         dn_ep[$].end_max = k + 7;
@@ -2784,6 +2821,7 @@ package adm_model_pkg;
     // second hyperframe start after it finds no K28.5
     function int up_slip(real t);
       int u;
+      slips[0] = 1;
       u = up_at(t) - 1;
       if (eng_on && u < eng_stop) eng_stop = u;
       cnt_exact[R_CRC_ERRORS] = 0;

@@ -1903,6 +1903,29 @@ class adm_env;
     m.ul_underflow($realtime, tries, must);
   endtask
 
+  // FIFO_SLIPS, after a write of clear when that is 0 or more; the model knows the value
+  task automatic slips_read(string what, int clear = -1);
+    adm_packet p[$];
+    bit [15:0] d[$];
+    real t0;
+    if (clear >= 0) begin
+      d.push_back(16'(clear));
+      p.push_back(m.pkt_write_reg(0, R_FIFO_SLIPS, d));
+    end
+    p.push_back(m.pkt_read_reg(0, R_FIFO_SLIPS));
+    t0 = $realtime;
+    foreach (p[i]) m.send_up(p[i]);
+    foreach (p[i])
+      while (!m.ack_done(p[i].id)) begin
+        @(posedge vif.clk_up);
+        if ($realtime - t0 > 400.0e3) begin
+          m.fail($sformatf("no acknowledgement for FIFO_SLIPS %s", what));
+          bench_end();
+        end
+      end
+    m.note($sformatf("FIFO_SLIPS %h %s", m.acks[p[$].id].got_data, what));
+  endtask
+
   task automatic test_slip();
     adm_table dl;
     adm_table ul;
@@ -1916,7 +1939,8 @@ class adm_env;
     real t;
     real tl;
     real tr;
-    vif.t_limit = 1.0e6;
+    real ref0;
+    vif.t_limit = 1.3e6;
     // downstream hyperframes start near upstream X 150
     power_on($urandom_range(149), 226, $urandom_range(149), 76);
     wait_engine();
@@ -1938,6 +1962,7 @@ class adm_env;
       for (int i = 0; i < 16; i++) d.push_back(b < 2 ? dl.e[b * 16 + i] : ul.e[i]);
       ps.push_back(m.pkt_write_table(0, b < 2 ? 'h100 + b * 16 : 'h200, d, b == 2));
     end
+    ps.push_back(m.pkt_read_reg(0, R_FIFO_SLIPS));
     foreach (ps[i]) begin
       ps[i].gap = 0;
       m.send_up(ps[i]);
@@ -1951,12 +1976,19 @@ class adm_env;
 
     // downstream TX
     dn_tx_slip(h + 24, 1);
+    while (m.dl_words < m.dl_cut_at) @(posedge vif.clk_dn);
+    slips_read("after the downstream TX slip");
+    slips_read("after a write of the other bits", 'h7);
+    slips_read("after a write of bit 3", 'h8);
 
     // downstream RX: core frames stop with clk_up while clk_dn runs
     at_word(h + 100, 3);
     t = $realtime;
     hold_clock(1, 5.0 * 16.0 * vif.per_up);
     m.dn_slip(t);
+    #(5.0 * 16.0 * vif.per_up);
+    slips_read("after the downstream RX slip");
+    slips_read("after a write of bit 1", 'h2);
     dl_fill_check("after the downstream TX slip");
 
     // the second downstream hyperframe start after the slip
@@ -1968,14 +2000,27 @@ class adm_env;
     // upstream TX: the TX FIFO runs empty after 11 words and the RX FIFO fills
     // after 16, for a stop from word 5
     at_word(h + 256 + 180, 5);
+    // after a wrong restart the acknowledgements come again from the next
+    // hyperframe on, at the delay the port half took
+    ref0 = m.ul_delay_ref;
+    m.ul_relearn = 1;
     core_hold(13.0 * vif.per_up, 1, 1, 1);
     wait_until_u(h + 512 + 4);
+    while (m.quiet_ul) @(posedge vif.clk_up);
+    m.ack_settle();
+    slips_read("after the upstream TX underflow");
+    slips_read("after a write of bit 2", 'h4);
 
     // downstream TX again, so that the core can stop while that port half waits;
     // the upstream RX slip moves the core frames, so the restart time is not judged
     u = h + 512 + 140;
     while (u < m.up_u + 4) u += 256;
     dn_tx_slip(u, 0);
+    while (m.dl_words < m.dl_cut_at) @(posedge vif.clk_dn);
+    slips_read("after the second downstream TX slip");
+    slips_read("after a write of bit 3", 'h8);
+    // the upstream slips still fall before the next hyperframe start
+    if (u + 30 < m.up_u + 2) u = m.up_u - 28;
 
     // upstream RX and TX, from word 1, where the RX FIFO holds the most; the core
     // frames that follow are late by the words lost, so the TX port half may wait
@@ -1994,7 +2039,21 @@ class adm_env;
     m.dl_mon_reset();
     m.engine_stop(tl, 0);
     m.dn_loss(tl);
-    #(8.0 * 16.0 * vif.per_up);
+    if (m.ul_relearn) begin
+      m.ul_delay_ref = ref0;
+      m.ul_relearn = 0;
+    end
+    // port resets while both ports hunt set no bit
+    #(4.0 * 16.0 * vif.per_up);
+    vif.rq_up_n = 0;
+    vif.rq_dn_n = 0;
+    apply();
+    #(400.0);
+    vif.rq_up_n = 1;
+    vif.rq_dn_n = 1;
+    apply();
+    m.note("reset up dn for 400 ns");
+    #(tl + 8.0 * 16.0 * vif.per_up - $realtime);
     tr = $realtime;
     m.engine_restart(tr, tr);
     m.dn_restart(tl, m.up_time(k + 256));
@@ -2009,6 +2068,19 @@ class adm_env;
     reg_read(R_DN_RX_ARRIVAL, v);
     m.dmap_set(v[4:0], m.off_reg, $realtime);
     if (m.dmap_k != k0) m.fail($sformatf("downstream frames read %0d frames from where the clock holds put them", m.dmap_k - k0));
+    slips_read("after the upstream RX slip and the port resets");
+    slips_read("after a write of bits 0 and 2", 'h5);
+    // a downstream reset leaves the bit of a slip, a core reset clears it
+    u = m.up_u + 2;
+    while (m.x_of(u) < 16 || m.x_of(u) > 200) u++;
+    dn_tx_slip(u, 0);
+    while (m.dl_words < m.dl_cut_at) @(posedge vif.clk_dn);
+    slips_read("after a third downstream TX slip");
+    do_reset(0, 0, 1, 400.0);
+    slips_read("after rst_dn_n");
+    do_reset(1, 0, 0, 400.0);
+    wait_engine();
+    slips_read("after rst_core_n");
     wait_frames(16);
     if (m.dl_part_checked < 2) m.fail("too few frames cut by a downstream TX slip checked");
   endtask
