@@ -104,6 +104,8 @@ module dl_remap #(
     reg  [7:0] read_x;
     reg        read_bank;
     reg        read_copy;
+    reg        read_relock;
+    reg        sync_lost;
 
     wire       frame_go = start_q & up_sync & clear_done;
     wire       swap_now = frame_go & commit_pending & (frm_x == 8'd0) & (frm_hfn == target_hfn);
@@ -165,8 +167,14 @@ module dl_remap #(
             read_x <= 8'd0;
             read_bank <= 1'b0;
             read_copy <= 1'b0;
+            read_relock <= 1'b0;
+            sync_lost <= 1'b0;
         end else begin
             start_q <= frm_start;
+            if (~up_sync)
+                sync_lost <= 1'b1;
+            else if (dl_period_start)
+                sync_lost <= 1'b0;
             if (tbl_clear | clearing) begin
                 read_run <= 1'b0;
             end else if (frame_go) begin
@@ -175,6 +183,7 @@ module dl_remap #(
                 read_x <= frm_x;
                 read_bank <= frame_bank;
                 read_copy <= copy_next;
+                read_relock <= sync_lost;
             end else if (read_run) begin
                 read_slot <= read_slot + 4'd1;
                 if (read_slot == 4'd15)
@@ -189,6 +198,7 @@ module dl_remap #(
     reg  [7:0] p1_x;
     reg        p1_bank;
     reg        p1_copy;
+    reg        p1_relock;
     reg        p2_valid;
     reg  [3:0] p2_slot;
     reg  [7:0] p2_x;
@@ -198,7 +208,10 @@ module dl_remap #(
     reg  [3:0] drop_period;
     reg        drop_bank;
 
-    wire period_change = p1_valid & (p1_slot == 4'd0) & (~period_known | (p1_x[7:4] != drop_period));
+    // A frame started after a loss of upstream sync begins a new period even when its
+    // period number repeats. A frame already under way when sync drops is judged by its
+    // period number alone.
+    wire period_change = p1_valid & (p1_slot == 4'd0) & (~period_known | p1_relock | (p1_x[7:4] != drop_period));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,6 +220,7 @@ module dl_remap #(
             p1_x <= 8'd0;
             p1_bank <= 1'b0;
             p1_copy <= 1'b0;
+            p1_relock <= 1'b0;
             p2_valid <= 1'b0;
             p2_slot <= 4'd0;
             p2_x <= 8'd0;
@@ -223,6 +237,7 @@ module dl_remap #(
             p1_x <= read_x;
             p1_bank <= read_bank;
             p1_copy <= read_copy;
+            p1_relock <= read_relock;
             p2_valid <= p1_valid & ~clearing;
             p2_slot <= p1_slot;
             p2_x <= p1_x;
@@ -286,40 +301,42 @@ module dl_remap #(
     assign tdl1_din = clearing ? 16'd0 : copy_to1 ? copy_data : tbl_wr_data;
 
     // realignment writes, one register per bank that also holds a write behind a read
+    // A copy goes to the half of its bank that bit 0 of its period tag selects, because
+    // with a move of 15 frames the copy for frame n + 16 arrives before frame n is read.
     reg        hold0_valid;
-    reg  [6:0] hold0_addr;
+    reg  [7:0] hold0_addr;
     reg [31:0] hold0_data;
     reg        hold1_valid;
-    reg  [6:0] hold1_addr;
+    reg  [7:0] hold1_addr;
     reg [31:0] hold1_data;
 
     reg        req1_valid;
-    reg  [6:0] req1_addr;
+    reg  [7:0] req1_addr;
     reg  [1:0] req1_period;
 
-    wire [6:0] req_addr = {dlr_req_frame, dlr_req_slot};
+    wire [7:0] req_addr = {dlr_req_period[0], dlr_req_frame, dlr_req_slot};
     wire       write0 = hold0_valid & ~dlr_req;
     wire       write1 = hold1_valid & ~req1_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold0_valid <= 1'b0;
-            hold0_addr <= 7'd0;
+            hold0_addr <= 8'd0;
             hold0_data <= 32'd0;
             hold1_valid <= 1'b0;
-            hold1_addr <= 7'd0;
+            hold1_addr <= 8'd0;
             hold1_data <= 32'd0;
         end else begin
             if (slot_fwd & ~p2_slot[0]) begin
                 hold0_valid <= 1'b1;
-                hold0_addr <= {dst_frame, dst_slot};
+                hold0_addr <= {fwd_tag[0], dst_frame, dst_slot};
                 hold0_data <= {fwd_tag, up_slot_data};
             end else if (write0) begin
                 hold0_valid <= 1'b0;
             end
             if (slot_fwd & p2_slot[0]) begin
                 hold1_valid <= 1'b1;
-                hold1_addr <= {dst_frame, dst_slot};
+                hold1_addr <= {fwd_tag[0], dst_frame, dst_slot};
                 hold1_data <= {fwd_tag, up_slot_data};
             end else if (write1) begin
                 hold1_valid <= 1'b0;
@@ -330,27 +347,27 @@ module dl_remap #(
     assign dlr0_men = dlr_req | hold0_valid;
     assign dlr0_wen = write0;
     assign dlr0_ren = dlr_req;
-    assign dlr0_addr = {2'b00, dlr_req ? req_addr : hold0_addr};
+    assign dlr0_addr = {1'b0, dlr_req ? req_addr : hold0_addr};
     assign dlr0_din = hold0_data;
 
     assign dlr1_men = req1_valid | hold1_valid;
     assign dlr1_wen = write1;
     assign dlr1_ren = req1_valid;
-    assign dlr1_addr = {2'b00, req1_valid ? req1_addr : hold1_addr};
+    assign dlr1_addr = {1'b0, req1_valid ? req1_addr : hold1_addr};
     assign dlr1_din = hold1_data;
 
     // framer read service: bank 0 at t, bank 1 at t + 1, slot at t + 3
-    reg [127:0] valid0;
-    reg [127:0] valid1;
+    reg [255:0] valid0;
+    reg [255:0] valid1;
     reg         req1_seen0;
     reg         req2_valid;
-    reg  [6:0]  req2_addr;
+    reg  [7:0]  req2_addr;
     reg  [1:0]  req2_period;
     reg         req2_seen0;
     reg         req2_seen1;
     reg         req2_fresh0;
     reg         req3_valid;
-    reg  [6:0]  req3_addr;
+    reg  [7:0]  req3_addr;
     reg  [1:0]  req3_period;
     reg         req3_seen1;
     reg         req3_fresh1;
@@ -369,17 +386,17 @@ module dl_remap #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req1_valid <= 1'b0;
-            req1_addr <= 7'd0;
+            req1_addr <= 8'd0;
             req1_period <= 2'd0;
             req1_seen0 <= 1'b0;
             req2_valid <= 1'b0;
-            req2_addr <= 7'd0;
+            req2_addr <= 8'd0;
             req2_period <= 2'd0;
             req2_seen0 <= 1'b0;
             req2_seen1 <= 1'b0;
             req2_fresh0 <= 1'b0;
             req3_valid <= 1'b0;
-            req3_addr <= 7'd0;
+            req3_addr <= 8'd0;
             req3_period <= 2'd0;
             req3_seen1 <= 1'b0;
             req3_fresh1 <= 1'b0;
@@ -411,11 +428,11 @@ module dl_remap #(
     // a write in the cycle of a clear keeps its entry
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid0 <= 128'd0;
-            valid1 <= 128'd0;
+            valid0 <= 256'd0;
+            valid1 <= 256'd0;
         end else if (~up_sync) begin
-            valid0 <= 128'd0;
-            valid1 <= 128'd0;
+            valid0 <= 256'd0;
+            valid1 <= 256'd0;
         end else begin
             if (drop0_copy)
                 valid0[req2_addr] <= 1'b0;

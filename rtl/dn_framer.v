@@ -32,6 +32,7 @@ module dn_framer (
 );
 
     reg  [4:0]  cf_count_q;
+    reg  [3:0]  delay_q;
     reg         frame_sync_q;
     reg         run_q;
     reg  [7:0]  tx_x_q;
@@ -46,15 +47,31 @@ module dn_framer (
     reg         cw_step2_q;
 
     wire [4:0]  cf_now;
+    wire        delay_take;
+    wire [3:0]  delay_now;
     wire        ct0;
     wire        frame_on;
     wire [5:0]  vs_low;
     wire        vendor;
     wire        listed;
 
+    // applied delay
+    // DL_DELAY is taken only when the framer starts. A change while it runs
+    // would start a frame twice or not at all, or move the bursts against a
+    // port half that keeps its own timing until it starts again.
+    assign delay_take = frm_start & (frm_x == 8'd0) & ~run_q;
+    assign delay_now = delay_take ? dl_delay : delay_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            delay_q <= 4'd0;
+        else if (delay_take)
+            delay_q <= dl_delay;
+    end
+
     // downstream TX timeline
     assign cf_now = frm_start ? 5'd0 : cf_count_q;
-    assign ct0 = cf_now == {1'b0, dl_delay};
+    assign ct0 = cf_now == {1'b0, delay_now};
     assign frame_on = ct0 & (frm_start ? up_sync : frame_sync_q) & (run_q | (frm_x == 8'd0));
 
     // a frame is sent when the upstream port was in sync at its start

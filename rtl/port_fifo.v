@@ -160,10 +160,10 @@ module port_fifo #(
         for (row = 0; row < 32; row = row + 1) begin : g_row
             reg [35:0] word_q;
 
-            always @(posedge store_clk or negedge wr_rst_n) begin
-                if (!wr_rst_n)
-                    word_q <= 36'd0;
-                else if (write && (wptr_q[4:0] == row))
+            // The rows take no reset. A reset of the writer would change words
+            // that the other half can still read until its own clear arrives.
+            always @(posedge store_clk) begin
+                if (write && (wptr_q[4:0] == row))
                     word_q <= wr_data;
             end
 
@@ -177,6 +177,7 @@ module port_fifo #(
     wire [5:0]  wptr_gray_sync;
     wire [5:0]  count;
     wire        read;
+    wire        discard;
     wire [35:0] head;
     reg  [5:0]  rd_wptr_q;
     reg  [5:0]  rptr_q;
@@ -212,7 +213,7 @@ module port_fifo #(
 
     assign count = rd_wptr_q - rptr_q;
     assign head = mem_flat[rptr_q[4:0]*36 +: 36];
-    assign rptr_next = rptr_q + {5'd0, read};
+    assign rptr_next = rptr_q + {5'd0, read | discard};
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
@@ -235,6 +236,7 @@ module port_fifo #(
         if (READ_MODE == READ_CORE) begin : g_core_read
 
             assign read = rd_en & (count != 6'd0) & ~rd_clear;
+            assign discard = 1'b0;
 
             always @(posedge rd_clk or negedge rd_rst_n) begin
                 if (!rd_rst_n)
@@ -303,6 +305,7 @@ module port_fifo #(
             // the port half starts again as at link start with the same pin delay.
             assign due = (state_q == RUN) | ((state_q == DELAY) & (delay_q == 5'd0));
             assign read = (due | (state_q == WAIT)) & (count != 6'd0) & ~rd_clear;
+            assign discard = 1'b0;
 
             always @(posedge rd_clk or negedge rd_rst_n) begin
                 if (!rd_rst_n) begin
@@ -380,6 +383,7 @@ module port_fifo #(
             reg  [5:0] fill_q;
             reg        fill_toggle_q;
             wire       start;
+            wire       head_k28_5;
             wire       fill_toggle_sync;
             reg        fill_toggle_seen_q;
             reg  [5:0] wr_fill_q;
@@ -387,8 +391,13 @@ module port_fifo #(
             reg        mark_seen_q;
             reg  [5:0] since_mark_q;
 
-            assign start = ~run_q & (count >= 6'd2) & ~rd_clear;
+            // The port half starts only at a hyperframe start. While it waits it
+            // drops every word ahead of the next K28.5 word, so an underflow never
+            // restarts it inside a frame.
+            assign head_k28_5 = head[35] & (head[31:24] == 8'hBC);
+            assign start = ~run_q & (count >= 6'd2) & head_k28_5 & ~rd_clear;
             assign read = (start | run_q) & (count != 6'd0) & ~rd_clear;
+            assign discard = ~run_q & (count != 6'd0) & ~head_k28_5 & ~rd_clear;
 
             // The core writes a frame in bursts, so the words seen at the start do not
             // follow the start's phase, but the cycles since the upstream hyperframe mark

@@ -115,7 +115,8 @@ module ul_remap #(
     wire [7:0] hfn_up = (read_hfn == 8'd149) ? 8'd0 : read_hfn + 8'd1;
     wire [7:0] next_hfn = (read_t == 8'hFF) ? hfn_up : read_hfn;
     wire       at_check = run_now & (step_now == 4'd1);
-    wire       number_wrong = (utx_x != read_t) | (utx_hfn != read_hfn);
+    wire       x_wrong = utx_x != read_t;
+    wire       number_wrong = x_wrong | (utx_hfn != read_hfn);
 
     // table swap, from the commit pulse itself when it comes in the deciding cycle
     wire       pending_now = commit_pending | (commit_req & clear_done);
@@ -157,8 +158,9 @@ module ul_remap #(
             step <= step_now + 4'd1;
             if (frm_start)
                 window <= 1'b0;
+            // a new hfn alone moves no entry, so only x marks a mispredicted frame
             if (at_check) begin
-                mispredict <= number_wrong;
+                mispredict <= x_wrong;
                 if (number_wrong) begin
                     read_t <= utx_x;
                     read_hfn <= utx_hfn;
