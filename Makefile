@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= c3
+FLOW_VARIANT ?= c6
 NUM_CORES ?= 8
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -7,7 +7,6 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
-.PHONY: eco_copy eco_synth eco_slip eco_slip_route eco_bench
 .PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion check_handoff \
 	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
 
@@ -37,68 +36,6 @@ final:
 
 gds:
 	$(orfs) gds
-
-# release 1.1: the FIFO slip flags as a functional ECO on the final database of
-# release 1.0. The patched RTL and bench stand in a copy, the patched RTL is
-# synthesized with the flow's settings, and eco/slip_patch.tcl takes the cones
-# that changed into the frozen database; make eco and the finishing steps then
-# run on the new variant.
-slip_copy = build/eco_slip
-slip_synth = build/flow/results/ihp-sg13g2/adm/slip_synth
-slip_results = build/flow/results/ihp-sg13g2/adm/slip
-release_results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
-liberty_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,\
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-
-eco_copy:
-	rm -rf $(slip_copy)
-	mkdir -p $(slip_copy)
-	cp -r rtl tb design.json $(slip_copy)/
-	patch -d $(slip_copy) -p1 --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(slip_copy) -p1 --no-backup-if-mismatch < eco/tb.patch
-	python3 eco/design_json.py $(slip_copy)
-
-eco_synth: eco_copy
-	rm -rf $(slip_synth)
-	$(orfs) FLOW_VARIANT=slip_synth RTL_DIR=$(CURDIR)/$(slip_copy)/rtl synth
-
-# the loop of repair passes moves databases, so "make -n" must not run it:
-# make runs a line under -n only where $(MAKE) stands in it directly
-pass_make = $(MAKE)
-eco_slip: eco_synth
-	rm -rf $(slip_results)
-	mkdir -p $(slip_results)
-	python3 eco/cones.py $(release_results)/1_2_yosys.v $(slip_synth)/1_2_yosys.v $(liberty_typ) \
-	  --tcl $(slip_results)/patch.tcl --report $(slip_results)/patch.txt
-	SLIP_IN=$(release_results)/6_final.odb SLIP_PATCH=$(slip_results)/patch.tcl \
-	  SLIP_CHAINS=$(release_results)/scan_chains.json SLIP_OUT=$(slip_results)/5_2_patched.odb \
-	  SLIP_ROUTE_OUT=$(slip_results)/5_3_fillcell.odb SLIP_RESULTS=$(slip_results) \
-	  openroad -no_init -exit -threads $(NUM_CORES) eco/slip_patch.tcl
-	cp $(release_results)/5_route.sdc $(slip_results)/5_route.sdc
-	ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
-	  $(MAKE) --no-print-directory eco FLOW_VARIANT=slip
-	# up to five more passes, each timing the last one's buffers and sizes on
-	# their own extraction (in run slip8 each pass left the next branch of the
-	# read mux missing); they stop when nothing is left to repair
-	for pass in 1 2 3 4 5; do \
-	  mv $(slip_results)/5_route.odb $(slip_results)/5_4_eco$$pass.odb || exit 1; \
-	  ECO_LOCKED=1 ECO_NEW_CELLS="$(slip_results)/slip_added.txt $(slip_results)/slip_diodes.txt" \
-	    $(pass_make) --no-print-directory eco FLOW_VARIANT=slip ECO_START=$(slip_results)/5_4_eco$$pass.odb \
-	    > $(slip_results)/eco_pass$$pass.log 2>&1 || { cat $(slip_results)/eco_pass$$pass.log; exit 1; }; \
-	  cat $(slip_results)/eco_pass$$pass.log; \
-	  if grep -q "eco: nothing to repair" $(slip_results)/eco_pass$$pass.log; then break; fi; \
-	done
-	$(orfs) FLOW_VARIANT=slip do-finish do-gds
-
-# the patched copy's bench, as CI runs it
-# the detailed route again from the saved database of the patch
-eco_slip_route:
-	SLIP_IN=$(slip_results)/5_2_patched.odb SLIP_ROUTE_OUT=$(slip_results)/5_3_fillcell.odb \
-	  SLIP_RESULTS=$(slip_results) openroad -no_init -exit -threads $(NUM_CORES) eco/slip_route.tcl
-
-eco_bench: eco_copy
-	signoff run signoff/adm_slip.toml --only lock,design,bench
 
 # project checks
 check_floorplan:
@@ -202,8 +139,8 @@ handoff:
 	    $(handoff_dir)/lib/adm_shift_$${corner}_early.lib --scan $(handoff_dir)/work/shift_$$corner/scan_arcs.tsv || exit 1; \
 	done
 	$(PYTHON_EXE) flow/handoff_ir.py $(handoff_dir)/adm.lef $(handoff_dir)/ir func=$(HANDOFF_SIGNOFF) shift=$(HANDOFF_SIGNOFF_SHIFT)
-	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF)/ir $(handoff_dir)/ir/func 1.2 24.0 600
-	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF_SHIFT)/ir $(handoff_dir)/ir/shift 1.2 24.0 600
+	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF)/ir $(handoff_dir)/ir/func 1.08 21.6 600
+	$(PYTHON_EXE) tests/ir_map/ir_map.py $(HANDOFF_SIGNOFF_SHIFT)/ir $(handoff_dir)/ir/shift 1.08 21.6 600
 	@ls -R $(handoff_dir) | grep -v '^$$'
 
 # the views read back against the final database, and once on bad views

@@ -5,7 +5,7 @@ from pathlib import Path
 
 lef, out = Path(sys.argv[1]), Path(sys.argv[2])
 workloads = dict(argument.split("=", 1) for argument in sys.argv[3:])
-supply = 1.2
+supply = 1.08
 budget_pct = 2.0
 
 # supply taps from the abstract

@@ -37,9 +37,7 @@ step_signoff() {
 mkdir -p build/ci
 variant=${FLOW_VARIANT:-$(sed -n 's/^FLOW_VARIANT ?= //p' Makefile)}
 
-step "" "release 1.0: sign-off lock, design and bench" step_signoff build/ci/bench.log run signoff/adm.toml --only lock,design,bench
-step "" "release 1.1: patched copy of the RTL and bench" make --no-print-directory eco_copy
-step "" "release 1.1: sign-off lock, design, bench, coverage and mutants" step_signoff build/ci/bench_slip.log run signoff/adm_slip.toml --only lock,design,bench,coverage,mutants
+step "" "sign-off lock, design, bench, coverage and mutants" step_signoff build/ci/bench.log run signoff/adm.toml --only lock,design,bench,coverage,mutants
 step reset_xcheck "four-state reset simulation" make --no-print-directory check_reset
 step "" "forwarding latency" make --no-print-directory check_latency
 step "" "flow through global placement" make --no-print-directory place

@@ -9,9 +9,15 @@ if {![file exists $db_file]} {
 read_db $db_file
 set block [ord::get_db_block]
 
+# hold cells by the stage that inserts them: repair_timing -hold in the flow's
+# clock-tree and global-route stages names them hold<N>, flow/eco.tcl eco_hold_<N>
+set hold_patterns {flow {^hold[0-9]+$} eco {^eco_hold_[0-9]+$}}
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+foreach {stage pattern} $hold_patterns {
+  set stage_count($stage) 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] != "CORE"} {
@@ -22,10 +28,12 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
   set cell_area [expr {$cell_area + $area}]
-  # repair_timing names the buffers it inserts for hold hold<N>
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
+  foreach {stage pattern} $hold_patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+      incr stage_count($stage)
+    }
   }
 }
 
@@ -35,8 +43,8 @@ if {$cell_area <= 0.0} {
   exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "hold_area: %d hold buffers, %.0f um2 of %.0f um2 standard-cell area, %.2f%%" \
-  $hold_count $hold_area $cell_area $share]
+puts [format "hold_area: %d hold cells (%d of the flow, %d of the ECO stage), %.0f um2 of %.0f um2 standard-cell area, %.2f%%" \
+  $hold_count $stage_count(flow) $stage_count(eco) $hold_area $cell_area $share]
 if {$share < 10.0} {
   puts "hold_area: 1 passed, 0 failed"
 } else {
