@@ -45,6 +45,15 @@ if { [llength [get_clocks -quiet shift_clk*]] == 0 } {
     set_false_path -hold -from $words -to $heads
   }
 
+  # The downstream TX port half also reads the head word to start or to drop it,
+  # under the same pointer qualification, so its pointer, run and fill flops take
+  # the words as its head register does.
+  set words [get_cells u_dn_tx_fifo.g_row*word_q*]
+  set head_users [get_cells {u_dn_tx_fifo.rptr_q* u_dn_tx_fifo.rptr_gray_q* u_dn_tx_fifo.*g_dn_tx_read.run_q*
+    u_dn_tx_fifo.*g_dn_tx_read.fill_q* u_dn_tx_fifo.*g_dn_tx_read.fill_toggle_q*}]
+  set_max_delay 8.0 -ignore_clock_latency -from $words -to $head_users
+  set_false_path -hold -from $words -to $head_users
+
   set fill [get_cells u_dn_tx_fifo.*g_dn_tx_read.fill_q*]
   set fill_core [get_cells u_dn_tx_fifo.*g_dn_tx_read.wr_fill_q*]
   # The downstream TX fill is latched at the start and loaded into the core copy on
