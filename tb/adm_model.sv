@@ -286,10 +286,24 @@ package adm_model_pkg;
     int src_s[$];
     int pos;
     bit [31:0] carriers;
+    // drain of a period cut by a loss of sync: each carrier sends a leading part of its drops
+    bit cut;
+    int cut_c;
+    int cut_i;
+    bit cut_open;
 
     function new();
       pos = 0;
       carriers = 0;
+      cut = 0;
+      cut_c = -1;
+      cut_i = 0;
+      cut_open = 0;
+    endfunction
+
+    function int first_of(int c);
+      foreach (dest[i]) if (dest[i] == c) return i;
+      return -1;
     endfunction
   endclass
 
@@ -333,12 +347,14 @@ package adm_model_pkg;
     int first_max;
     int end_min;
     int end_max;
+    int slip_at;
 
     function new();
       first_min = NEVER;
       first_max = NEVER;
       end_min = NEVER;
       end_max = NEVER;
+      slip_at = NEVER;
     endfunction
   endclass
 
@@ -374,6 +390,9 @@ package adm_model_pkg;
     // the upstream BFN moves by up_bfn_step from frame up_bfn_step_u on
     int up_bfn_step_u;
     int up_bfn_step;
+    // the upstream HFN moves by hfn_step_d[i] from the Z.64.0 of hyperframe start hfn_step_u[i] on
+    int hfn_step_u[$];
+    int hfn_step_d[$];
     real up_tstart;
     real dn_tstart;
     bit up_started;
@@ -445,6 +464,7 @@ package adm_model_pkg;
     int eng_stop;
     int eng_stop_prev;
     int eng_cand[$];
+    int framer_start_u[$];
     bit eng_stale;
     int dl_next;
     int ul_next;
@@ -474,6 +494,16 @@ package adm_model_pkg;
     int ldl_skipped;
     bit drain_late_ok;
     int drain_late_seen;
+    // loc_dl judged across upstream relocks: the drain of the cut period and the
+    // beats seen before the core frames are known to run again
+    bit ldl_follow;
+    adm_drain ldl_cut;
+    real ldl_hold_from;
+    real ldl_hold_t[$];
+    bit [31:0] ldl_hold_data[$];
+    bit [4:0] ldl_hold_dest[$];
+    bit ldl_hold_last[$];
+    int ldl_cut_seen;
     // carriers being sent when a drain was abandoned
     bit [31:0] drain_late_sending;
     int ldl_beats;
@@ -601,6 +631,10 @@ package adm_model_pkg;
       ldl_skipped = 0;
       drain_late_ok = 0;
       drain_late_seen = 0;
+      ldl_follow = 0;
+      ldl_cut = null;
+      ldl_hold_from = 0;
+      ldl_cut_seen = 0;
       drain_late_sending = 0;
       ldl_beats = 0;
       dmap_ok = 0;
@@ -611,6 +645,9 @@ package adm_model_pkg;
       loc_accepted = 0;
       ulm_state = 0;
       dlm_state = 0;
+      dl_gaps = 0;
+      dl_gap_ok = 0;
+      dl_gap_from_u = -NEVER;
       ul_zero_check = 1;
       dl_zero_check = 1;
       quiet_ul = 0;
@@ -673,6 +710,20 @@ package adm_model_pkg;
       return md(fdiv(u, 256), 150);
     endfunction
 
+    // HFN that the core counts for upstream frame u; the frame whose Z.64.0
+    // carries a new HFN is still counted with the old one
+    function int up_hfn(int u);
+      int h;
+      h = fdiv(u, 256);
+      foreach (hfn_step_u[i]) if (u > hfn_step_u[i] + 64) h += hfn_step_d[i];
+      return md(h, 150);
+    endfunction
+
+    function bit hfn_step_frame(int u);
+      foreach (hfn_step_u[i]) if (u == hfn_step_u[i] + 64) return 1;
+      return 0;
+    endfunction
+
     function int up_bfn(int u);
       return md(up_b0 + fdiv(fdiv(u, 256), 150) + (u >= up_bfn_step_u ? up_bfn_step : 0), 4096);
     endfunction
@@ -687,7 +738,7 @@ package adm_model_pkg;
       h = fdiv(u, 256);
       b = up_bfn((h - 2) * 256);
       for (int k = h - 1; k <= h; k++) begin
-        if (hfn_of((k - 1) * 256) == 149) b = b + 12'd1;
+        if (up_hfn((k - 1) * 256 + 255) == 149) b = b + 12'd1;
         g = up_bfn(k * 256);
         if (k * 256 + 128 < u) b[7:0] = g[7:0];
         if (k * 256 + 192 < u) b[11:8] = g[11:8];
@@ -707,7 +758,7 @@ package adm_model_pkg;
       base = fdiv(ref_u, 256);
       best = NEVER;
       for (int h = base - 80; h <= base + 80; h++) begin
-        if (md(h, 150) != hfn) continue;
+        if (up_hfn(h * 256 + x) != hfn) continue;
         cand = h * 256 + x;
         if (best == NEVER || (cand > ref_u ? cand - ref_u : ref_u - cand) < (best > ref_u ? best - ref_u : ref_u - best))
           best = cand;
@@ -750,8 +801,13 @@ package adm_model_pkg;
 
     // slot content
 
+    // upstream RX slots are idle (0) from frame up_idle_from[i] to up_idle_to[i] - 1
+    int up_idle_from[$];
+    int up_idle_to[$];
+
     function bit [29:0] up_slot(int u, int s);
       bit [31:0] h;
+      foreach (up_idle_from[i]) if (u >= up_idle_from[i] && u < up_idle_to[i]) return 30'h0;
       h = hash3(seed ^ 32'h1111, u, s);
       return h[29:0];
     endfunction
@@ -874,6 +930,14 @@ package adm_model_pkg;
       return ul_swap_t[0];
     endfunction
 
+    // delay applied by the downstream framer in frame u, the register value at its last start
+    function int dl_delay_at(int u);
+      int s;
+      s = -NEVER;
+      foreach (framer_start_u[i]) if (framer_start_u[i] <= u) s = framer_start_u[i];
+      return reg_at(R_DL_DELAY, s == -NEVER ? u : s);
+    endfunction
+
     function bit busy_at(int u);
       return u <= busy_end_u;
     endfunction
@@ -927,6 +991,7 @@ package adm_model_pkg;
     function void engine_stop(real t_assert, bit core);
       int u;
       u = up_at(t_assert) - 1;
+      if (ldl_follow && !core && eng_on) ldl_cut_take(u + 1, t_assert);
       if (eng_on && u < eng_stop) eng_stop = u;
       if (eng_stop != NEVER) eng_stop_prev = eng_stop;
       eng_on = 0;
@@ -942,6 +1007,43 @@ package adm_model_pkg;
       if (!core) eng_stale = 1;
       loc_valid_q = NEVER;
       dbg($sformatf("engine stop at frame %0d", eng_stop));
+    endfunction
+
+    // drops of the period in progress at a loss of sync, as far as the slot
+    // engine may have written them
+    function void ldl_cut_take(int u, real t);
+      adm_drain d;
+      int n;
+      ldl_cut = null;
+      void'(dl_get(u));
+      d = new;
+      d.cut = 1;
+      if (fill_ok) begin
+        d.p = fill_p;
+        for (int c = 0; c < 32; c++) begin
+          n = fill_data[c].size();
+          for (int i = 0; i < n; i++) begin
+            d.data.push_back(fill_data[c][i]);
+            d.dest.push_back(5'(c));
+            d.last.push_back(i == n - 1);
+            d.src_u.push_back(fill_u[c][i]);
+            d.src_s.push_back(fill_s[c][i]);
+          end
+        end
+      end else if (drain_q.size() > 0 && drain_q[$].p == fdiv(u, 16) && drain_q[$].pos == 0) begin
+        d.p = drain_q[$].p;
+        d.data = drain_q[$].data;
+        d.dest = drain_q[$].dest;
+        d.last = drain_q[$].last;
+        d.src_u = drain_q[$].src_u;
+        d.src_s = drain_q[$].src_s;
+      end else d.p = fdiv(u, 16);
+      ldl_cut = d;
+      ldl_hold_from = t + 10000.0;
+      ldl_hold_t.delete();
+      ldl_hold_data.delete();
+      ldl_hold_dest.delete();
+      ldl_hold_last.delete();
     endfunction
 
     // the upstream port can sync from the release on; the first frame of the
@@ -971,6 +1073,7 @@ package adm_model_pkg;
       eng_wait = 0;
       eng_first = u;
       eng_stop = NEVER;
+      framer_start_u.push_back(u);
       // the slot engines run from the sync, one hyperframe before the first TX frame
       dl_next = u - 256;
       ul_next = u;
@@ -990,6 +1093,29 @@ package adm_model_pkg;
           for (int a = 0; a < 128; a++)
             if (dlr_v[b][a] || dlr_unk[b][a] > 0) dlr_unk[b][a] = 2;
       note($sformatf("upstream in sync, core frames from HFN %0d X %0d", hfn_of(u), x_of(u)));
+      if (ldl_follow && ldl_cut != null) ldl_replay();
+    endfunction
+
+    // the cut period drains at the first period start after the relock, then
+    // every period from the first processed one; the beats held so far are judged now
+    function void ldl_replay();
+      real ht[$];
+      bit [31:0] hd[$];
+      bit [4:0] hs[$];
+      bit hl[$];
+      drain_q.delete();
+      drain_q.push_back(ldl_cut);
+      ldl_cut = null;
+      ldl_resync = 0;
+      ht = ldl_hold_t;
+      hd = ldl_hold_data;
+      hs = ldl_hold_dest;
+      hl = ldl_hold_last;
+      ldl_hold_t.delete();
+      ldl_hold_data.delete();
+      ldl_hold_dest.delete();
+      ldl_hold_last.delete();
+      foreach (ht[i]) loc_dl_beat(ht[i], hd[i], hs[i], hl[i]);
     endfunction
 
     function void ul_mon_reset();
@@ -1003,6 +1129,7 @@ package adm_model_pkg;
       dlm_state = 0;
       dlm_lab = 0;
       dlm_pend.delete();
+      dlm_zq.delete();
       dlp_w.delete();
     endfunction
 
@@ -1069,6 +1196,7 @@ package adm_model_pkg;
         adm_dn_epoch e;
         e = dn_ep[i];
         if (d1 < e.first_min - 1 || d1 > e.end_max + 1) continue;
+        if (d1 >= e.slip_at) return 3;
         if (d1 >= e.end_min) return 2;
         if (d1 > e.first_max + 257) return 1;
         if (d1 < e.first_min + 254) return 0;
@@ -1123,7 +1251,7 @@ package adm_model_pkg;
       bit [15:0] lo;
       x = x_of(u);
       ns = x % 64;
-      hb = hfn_of(u);
+      hb = up_hfn(u + 1);
       bf = up_bfn(u);
       h = hash3(seed ^ 32'h3333, u, 7);
       if (x == 0) return UP_SYNC;
@@ -1354,7 +1482,7 @@ package adm_model_pkg;
       int u_swap;
       int off;
       u_swap = (fdiv(u, 256) + 1) * 256;
-      last_target = hfn_of(u_swap);
+      last_target = up_hfn(u_swap);
       dl_swap_u.push_back(u_swap);
       dl_swap_t.push_back(dl_shadow.copy());
       ul_swap_u.push_back(u_swap);
@@ -1544,7 +1672,9 @@ package adm_model_pkg;
       f = md(u, 16);
       p = fdiv(u, 16);
       pt = 2'(md(p, 4));
-      if (f == 0) begin
+      // the engine takes no slot of the frame at which sync is declared
+      if (ldl_follow && u == eng_first - 256) fill_ok = 0;
+      else if (f == 0 || (ldl_follow && u == eng_first - 255)) begin
         fill_ok = 1;
         fill_p = p;
         fill_en = 0;
@@ -1870,14 +2000,17 @@ package adm_model_pkg;
       bit [11:0] bf;
       x = x_of(u);
       ns = x % 64;
-      hb = hfn_of(u);
+      hb = up_hfn(u);
       bf = up_bfn_held(u);
       cl = 0;
       vend = 0;
       v = 0;
       if (x == 0) v = DN_SYNC;
-      else if (x == 64) v = {hb, 8'h0};
-      else if (x == 128) v = {bf[7:0], 8'h0};
+      else if (x == 64) begin
+        v = {hb, 8'h0};
+        // the framer may take the count before or after the load
+        if (hfn_step_frame(u)) cl = 1;
+      end else if (x == 128) v = {bf[7:0], 8'h0};
       else if (x == 192) v = {4'h0, bf[11:8], 8'h0};
       else if (x == 2) v = 16'h0100;
       else if (x == 66) v = 16'h0;
@@ -1890,7 +2023,7 @@ package adm_model_pkg;
       else if (ns != 0 && ns != 2) begin
         cp = reg_at(R_DL_COPY0 + ns / 16, u);
         if (cp[ns % 16]) begin
-          dly = reg_at(R_DL_DELAY, u);
+          dly = dl_delay_at(u);
           src = dly >= 2 ? u : u - 256;
           v = up_cw.exists(src) ? up_cw[src][15:0] : 16'h0;
           if (u <= eng_first + 258) cl = 2;
@@ -1909,7 +2042,7 @@ package adm_model_pkg;
       bit [11:0] bf;
       x = x_of(t);
       ns = x % 64;
-      hb = hfn_of(t);
+      hb = up_hfn(t);
       bf = up_bfn_held(cfr) - (fdiv(fdiv(cfr, 256), 150) - fdiv(fdiv(t, 256), 150));
       cl = 0;
       vend = 0;
@@ -1932,6 +2065,7 @@ package adm_model_pkg;
             st = dn_store_state(d1);
             if (st != 0) v = {16'h0, dn_cw.exists(ds) ? dn_cw[ds] : 16'h0};
             if (st == 2) cl = 2;
+            if (st == 3) cl = 1;
           end
         end
       end
@@ -2265,10 +2399,33 @@ package adm_model_pkg;
 
     function void dl_word(bit [31:0] d, bit [3:0] k, real t);
       bit sync;
+      bit zero;
       dl_words++;
       if (dl_words == dl_cut_at) dl_cut();
       if (dl_restart_on && dlm_state == 0 && d[31:16] == DN_SYNC && k == 4'b1000) dl_restarted(t);
       sync = d[31:16] == DN_SYNC && k == 4'b1000;
+      zero = d == 0 && k == 0;
+
+      // zeros from a frame boundary up to a K28.5 word: the port half ran empty
+      // and starts again with the next hyperframe
+      if (dlm_state == 3) begin
+        if (zero) return;
+        if (!sync) begin
+          if (!quiet_dl && t > quiet_dl_until)
+            fail($sformatf("downstream TX sends %08h/%h after it ran empty, before a K28.5 word", d, k));
+          dl_mon_reset();
+          return;
+        end
+        dl_gap_end(t);
+      end else if (dlm_state == 2 && sync && dlm_zero_since_frame() && (dlm_w != 0 || (dlm_zq.size() > 0 && dlm_x != 255))) begin
+        dl_gap_end(t);
+      end else if (dlm_state == 2 && dlm_w == 0 && dlm_x == 255 && zero) begin
+        dl_gap_from_u = dlm_lab ? dlm_u : -NEVER;
+        dlm_zq.delete();
+        dlm_state = 3;
+        return;
+      end
+
       if (dlm_state == 0) begin
         if (!sync) begin
           if (dl_zero_check && !quiet_dl && (d != 0 || k != 0))
@@ -2291,9 +2448,11 @@ package adm_model_pkg;
             dlm_x = 0;
             dlm_lab = 0;
             dlm_pend.delete();
+            dlm_zq.delete();
           end else if (!sync && dlm_x == 256) begin
             if (!quiet_dl && t > quiet_dl_until) fail("downstream TX K28.5 missing at X 0");
             dlm_state = 0;
+            dlm_zq.delete();
             return;
           end
           if (dlm_x == 256) dlm_x = 0;
@@ -2308,8 +2467,51 @@ package adm_model_pkg;
       dlm_w++;
       if (dlm_w == 8) begin
         dlm_w = 0;
-        dl_frame_done(dlm_fr);
+        if (dl_gap_ok && dl_frame_zero(dlm_fr, 8)) dlm_zq.push_back(dlm_fr);
+        else begin
+          dl_flush_zero();
+          dl_frame_done(dlm_fr);
+        end
       end
+    endfunction
+
+    // while a gap is allowed, frames of zeros wait until the stream shows whether they are one
+    adm_frame dlm_zq[$];
+    int dl_gaps;
+    bit dl_gap_ok;
+    int dl_gap_from_u;
+
+    function bit dl_frame_zero(adm_frame fr, int n);
+      for (int j = 0; j < n; j++) if (fr.w[j] != 0 || fr.k[j] != 0) return 0;
+      return 1;
+    endfunction
+
+    function bit dlm_zero_since_frame();
+      return dlm_w == 0 || dl_frame_zero(dlm_fr, dlm_w);
+    endfunction
+
+    function void dl_flush_zero();
+      adm_frame q[$];
+      q = dlm_zq;
+      dlm_zq.delete();
+      foreach (q[i]) dl_frame_done(q[i]);
+    endfunction
+
+    function void dl_gap_end(real t);
+      if (dlm_state == 2) dl_gap_from_u = dlm_lab ? dlm_u : -NEVER;
+      dl_gaps++;
+      if (!dl_gap_ok && !quiet_dl && t > quiet_dl_until) begin
+        if (dl_gap_from_u == -NEVER) fail("downstream TX runs empty and starts again");
+        else fail($sformatf("downstream TX runs empty after HFN %0d X %0d and starts again", hfn_of(dl_gap_from_u), x_of(dl_gap_from_u)));
+      end else if (dl_gap_from_u != -NEVER)
+        note($sformatf("downstream TX runs empty after HFN %0d X %0d and starts again with a K28.5 word", hfn_of(dl_gap_from_u), x_of(dl_gap_from_u)));
+      else note("downstream TX runs empty and starts again with a K28.5 word");
+      dlm_zq.delete();
+      dlm_state = 1;
+      dlm_w = 0;
+      dlm_x = 0;
+      dlm_lab = 0;
+      dlm_pend.delete();
     endfunction
 
     function void dl_frame_done(adm_frame fr);
@@ -2439,6 +2641,14 @@ package adm_model_pkg;
       adm_drain d;
       adm_drain n;
       ldl_beats++;
+      if (ldl_follow && ldl_cut != null && !eng_on && eng_wait && eng_cand.size() > 0 &&
+          t > ldl_hold_from && t > up_time(eng_cand[0] - 256) - 2000.0) begin
+        ldl_hold_t.push_back(t);
+        ldl_hold_data.push_back(data);
+        ldl_hold_dest.push_back(dest);
+        ldl_hold_last.push_back(last);
+        return;
+      end
       if (quiet_ldl) return;
       dl_catch_up(t);
       if (!eng_on) begin
@@ -2457,6 +2667,10 @@ package adm_model_pkg;
           end
           return;
         end
+      end
+      if (drain_q.size() > 0 && drain_q[0].cut) begin
+        if (cut_beat(drain_q[0], data, dest, last)) return;
+        void'(drain_q.pop_front());
       end
       if (drain_q.size() == 0) begin
         fail($sformatf("loc_dl sample %08h tdest %0d not expected", data, dest));
@@ -2489,6 +2703,33 @@ package adm_model_pkg;
       if (d.pos == d.data.size()) void'(drain_q.pop_front());
     endfunction
 
+    // one beat of the cut period's drain; 0 once the beat belongs to the next drain
+    function bit cut_beat(adm_drain d, bit [31:0] data, bit [4:0] dest, bit last);
+      int i;
+      if (!d.cut_open) begin
+        i = d.first_of(dest);
+        if (int'(dest) <= d.cut_c || i < 0 || d.data[i] != data) return 0;
+        d.cut_c = dest;
+        d.cut_i = 0;
+        d.cut_open = 1;
+        ldl_cut_seen++;
+      end
+      i = d.first_of(d.cut_c) + d.cut_i;
+      if (int'(dest) != d.cut_c) begin
+        fail($sformatf("loc_dl drain of the period cut at HFN %0d X %0d: carrier %0d ends without tlast before tdest %0d",
+                       hfn_of(d.p * 16), x_of(d.p * 16), d.cut_c, dest));
+        d.cut_open = 0;
+        return cut_beat(d, data, dest, last);
+      end
+      if (i >= d.data.size() || d.dest[i] != dest || d.data[i] != data)
+        fail($sformatf("loc_dl sample %08h tdest %0d last %0d in the drain of the period cut at HFN %0d X %0d is not the carrier's drop %0d (%0s)",
+                       data, dest, last, hfn_of(d.p * 16), x_of(d.p * 16), d.cut_i,
+                       (i < d.data.size() && d.dest[i] == dest) ? $sformatf("%08h from X %0d slot %0d", d.data[i], x_of(d.src_u[i]), d.src_s[i]) : "none left"));
+      d.cut_i++;
+      if (last) d.cut_open = 0;
+      return 1;
+    endfunction
+
     function void beat_ok(adm_drain d, int i);
       if (tp_count && d.src_u[i] >= tp_u0 && d.src_u[i] < tp_u1)
         tp_drop_ok[d.src_u[i]] = tp_drop_ok[d.src_u[i]] | (16'h1 << d.src_s[i]);
@@ -2509,7 +2750,8 @@ package adm_model_pkg;
       dl_catch_up(t);
       p = fdiv(up_at(t), 16);
       while (drain_q.size() > 0 && drain_q[0].p < p - 2) begin
-        if (drain_q[0].pos < drain_q[0].data.size()) begin
+        if (drain_q[0].cut) ;
+        else if (drain_q[0].pos < drain_q[0].data.size()) begin
           if (drain_late_ok) drain_abandon(drain_q[0]);
           else fail($sformatf("loc_dl drain of period X %0d incomplete: %0d of %0d samples",
                               md(drain_q[0].p * 16, 256), drain_q[0].pos, drain_q[0].data.size()));
@@ -2654,6 +2896,7 @@ package adm_model_pkg;
     endfunction
 
     function void dl_cut();
+      dl_flush_zero();
       if (dlm_state == 2 && dlm_w > 0) begin
         if (!dlm_lab) fail("downstream TX frame cut by the slip has no frame number");
         else dl_check_part(dlm_fr, dlm_u + 1, dlm_w);
@@ -2811,6 +3054,8 @@ package adm_model_pkg;
       if (dn_ep.size() > 0 && dn_ep[$].end_max == NEVER) begin
         dn_unjudged(t_slip);
         dn_ep[$].end_max = k + 7;
+        // the store takes control words from the wrong words from here on
+        dn_ep[$].slip_at = dn_at(t_slip) - 1;
       end
       dn_restart(dn_time(k) + 1.0, dn_time(k + 7));
       cnt_exact[R_CRC_ERRORS] = 0;

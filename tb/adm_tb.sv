@@ -482,30 +482,81 @@ class adm_env;
     vif.mon_on = 1;
   endtask
 
-  // common start: sync, identifier, downstream sync, read offset, delay
+  // common start: sync, identifier, delay, downstream sync, read offset
   task automatic bring_up(int dl_delay);
     wait_engine();
     reg_expect(R_ID, 16'hADD0, "identifier");
+    set_dl_delay(dl_delay);
     wait_dn_sync();
     program_offset();
-    set_dl_delay(dl_delay);
   endtask
 
-  // a new DL_DELAY moves the downstream framer; the downstream TX is judged again from the next K28.5
+  // Upstream RX slots stay idle from 20 frames before a DL_DELAY write in sync
+  // until the framer starts again. The forwarding latency probe files each slot
+  // under the register value, not under the delay that the framer applies.
+  task automatic up_idle();
+    m.up_idle_from.push_back(m.up_u + 2);
+    m.up_idle_to.push_back(NEVER);
+    wait_frames(20);
+  endtask
+
+  task automatic up_active();
+    m.up_idle_to[$] = m.up_u + 2;
+  endtask
+
+  // the framer takes DL_DELAY only when it starts, so a new value needs an upstream relock
   task automatic set_dl_delay(int dl_delay);
-    real d0;
-    int n0;
-    d0 = m.dl_delay_last;
-    m.quiet_dl = 1;
-    m.dl_mon_reset();
-    reg_write1(R_DL_DELAY, 16'(dl_delay));
-    m.dl_mon_reset();
-    m.quiet_dl = 0;
-    n0 = m.dl_k_count;
-    while (m.dl_k_count == n0) @(posedge vif.clk_dn);
-    if (m.dl_delay_last > d0 + 20.0 || m.dl_delay_last < d0 - 20.0)
-      m.note($sformatf("downstream TX pin delay %0.3f ns before DL_DELAY %0d, %0.3f ns after", d0, dl_delay, m.dl_delay_last));
+    if (dl_delay != m.dl_delay_at(m.up_u)) begin
+      up_idle();
+      reg_write1(R_DL_DELAY, 16'(dl_delay));
+      do_reset(0, 1, 0, 400.0);
+      wait_engine();
+      up_active();
+    end else reg_write1(R_DL_DELAY, 16'(dl_delay));
     m.dl_delay_ref = -1;
+  endtask
+
+  // DL_DELAY written in sync with every monitor running: the register reads the
+  // new value, and the pins, the frames and DN_TX_FILL stay as they are
+  task automatic dl_delay_live(int dl_delay);
+    bit [15:0] fill0;
+    bit [15:0] fill;
+    real d0;
+    real shift;
+    int n0;
+    int applied;
+    applied = m.dl_delay_at(m.up_u);
+    reg_read(R_DN_TX_FILL, fill0);
+    d0 = m.dl_delay_last;
+    reg_write1(R_DL_DELAY, 16'(dl_delay));
+    reg_expect(R_DL_DELAY, 16'(dl_delay), "DL_DELAY after a write in sync");
+    n0 = m.dl_k_count;
+    while (m.dl_k_count < n0 + 2) @(posedge vif.clk_dn);
+    reg_read(R_DN_TX_FILL, fill);
+    shift = m.dl_delay_last - d0;
+    m.note($sformatf("DL_DELAY %0d written with %0d applied: downstream TX pin delay %0.3f ns, was %0.3f ns, DN_TX_FILL %0d, was %0d",
+                     dl_delay, applied, m.dl_delay_last, d0, fill[5:0], fill0[5:0]));
+    if (shift > 0.01 || shift < -0.01)
+      m.fail($sformatf("downstream TX pin delay moves by %0.3f ns at a DL_DELAY write of %0d in sync with %0d applied", shift, dl_delay, applied));
+    if (fill != fill0)
+      m.fail($sformatf("DN_TX_FILL %0d after a DL_DELAY write of %0d in sync, was %0d", fill[5:0], dl_delay, fill0[5:0]));
+  endtask
+
+  // after the framer starts again: the pin delay moves by the change of the
+  // applied delay, within 1.5 words for the clk_dn phase, and is the same as
+  // before less DN_TX_FILL
+  task automatic dl_delay_restart(real d0, int previous, string what);
+    real shift;
+    real want;
+    int applied;
+    dl_fill_check(what);
+    applied = m.dl_delay_at(m.up_u);
+    shift = m.dl_delay_last - d0;
+    want = real'(applied - previous) * vif.per_core;
+    m.note($sformatf("%s: DL_DELAY %0d applied after %0d, downstream TX pin delay moves by %0.3f ns", what, applied, previous, shift));
+    if (shift < want - 1.5 * vif.per_dn || shift > want + 1.5 * vif.per_dn)
+      m.fail($sformatf("%s: downstream TX pin delay moves by %0.3f ns for DL_DELAY %0d applied after %0d, %0.3f ns expected",
+                       what, shift, applied, previous, want));
   endtask
 
   task automatic dl_fill_check(string what);
@@ -534,7 +585,8 @@ class adm_env;
     longint c0;
     vif.t_limit = 1.0e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
-    bring_up(6);
+    // the reset value of DL_DELAY, which needs no relock ahead of the power window
+    bring_up(4);
     // vendor subchannels are listed too: they must not be copied
     d = '{16'b1011_0110_1011_1010, 16'hFFFF, 16'h0000, 16'h8001, 16'b0110_1001_0110_1010, 16'h0000, 16'hFFFF, 16'h0000};
     reg_write(R_DL_COPY0, d);
@@ -635,6 +687,23 @@ class adm_env;
     $display("FIGURE slots_per_kcycle %0d", worst);
     if (worst < 990) m.fail($sformatf("throughput %0d slots per 1000 core cycles, under 990", worst));
     if (!m.loc_calib_done) m.fail("local uplink period boundary never found");
+
+    // every even slot forwarded by 15 frames at the latest delay; each copy must
+    // outlast the write of the next period's copy to its frame position, so every
+    // downstream slot is judged without loss
+    set_dl_delay(15);
+    dl = new;
+    for (int fr = 0; fr < 16; fr++)
+      for (int s = 0; s < 16; s += 2) dl.e[s * 16 + fr] = dl_entry(1, 0, (fr + 15) % 16, 7 - s / 2, 0);
+    ul = new;
+    wait_not_busy();
+    load_tables(dl, ul, 0);
+    commit(target);
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 20);
+    dl_n = m.dl_frames_checked;
+    wait_until_u(u_sw + 84);
+    if (m.dl_frames_checked - dl_n < 60) m.fail("too few downstream frames checked with forwards by 15 frames");
   endtask
 
   function automatic bit [1:0] johnson_next(bit [1:0] s, int dir);
@@ -814,6 +883,7 @@ class adm_env;
     int n;
     int edges;
     int moves[5];
+    int first_moves[5];
     real t_x;
     adm_table dl;
     adm_table ul;
@@ -960,8 +1030,10 @@ class adm_env;
     wait_frames(40);
     if (m.dl_frames_checked < 40 || m.ul_frames_checked < 30) m.fail("too few frames after test mode");
 
-    // capture with traffic: both ports and loc_dl keep moving at their own
-    // group's edges, the downstream port only while the FIFO writes of group 3 go on
+    // capture with traffic: the upstream port and loc_dl keep moving at their own
+    // group's edges. The downstream TX port half runs empty in capture, because
+    // at a common clock its reads outpace the core's writes, and then waits for a
+    // K28.5 word that no frame of the window carries, so dn_tx is only reported.
     bring_up(4);
     carriers(4, 64);
     dl = sparse(dl_full(1, 14, 0, 4, 1), 4);
@@ -981,16 +1053,17 @@ class adm_env;
     apply();
     #(20.0);
     capture_start();
+    first_moves = output_moves;
     repeat (800) tst_cycle();
     moves = output_moves;
     repeat (800) tst_cycle();
     tst_clock_stop();
     capture_on = 0;
-    m.note($sformatf("capture with traffic: loc_dl, dn_tx and up_tx move %0d, %0d and %0d times in the last 800 test clocks",
-                     output_moves[1] - moves[1], output_moves[2] - moves[2], output_moves[4] - moves[4]));
+    m.note($sformatf("capture with traffic: loc_dl, dn_tx and up_tx move %0d, %0d and %0d times in the last 800 test clocks, dn_tx %0d times in all",
+                     output_moves[1] - moves[1], output_moves[2] - moves[2], output_moves[4] - moves[4], output_moves[2] - first_moves[2]));
     // the MBIST outputs and loc_ul_tready stay still
     foreach (moves[i])
-      if (i != 0 && i != 3 && output_moves[i] - moves[i] < 8)
+      if (i != 0 && i != 2 && i != 3 && output_moves[i] - moves[i] < 8)
         m.fail($sformatf("%s moves %0d times in the second half of capture with traffic", watch_name(i), output_moves[i] - moves[i]));
 
     // a test reset, then func mode from a full reset
@@ -1415,9 +1488,10 @@ class adm_env;
     bit [15:0] d[$];
     bit [15:0] v;
     int n0;
-    vif.t_limit = 2.4e6;
+    real d0;
+    vif.t_limit = 2.8e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
-    bring_up(5);
+    bring_up(4);
     d = '{16'b1011_0110_1011_1010, 16'h0, 16'h0, 16'h0, 16'b0110_1001_0110_1010};
     reg_write(R_DL_COPY0, d);
     carriers(8, 32);
@@ -1429,10 +1503,22 @@ class adm_env;
     commit(target);
     u_sw = m.dl_swap_u[$];
     wait_until_u(u_sw + 40);
+    set_dl_delay(5);
+    wait_frames(40);
     // a forwarded packet and its answer before the downstream reset, which must not come again
     m.send_up(m.pkt_read_reg(1, 'h021));
     wait_acks();
     dl_fill_check("before resets");
+
+    // a raise in sync waits for the next framer start, here an upstream relock
+    up_idle();
+    dl_delay_live(15);
+    d0 = m.dl_delay_last;
+    reset_before_k(0, 1, 0, 400.0);
+    wait_engine();
+    up_active();
+    dl_delay_restart(d0, 5, "after rst_up_n with DL_DELAY 15");
+    wait_frames(20);
 
     // downstream alone: summed slots carry local samples only until the relock,
     // and a packet that starts at X 240 is cut by the loss of sync
@@ -1443,22 +1529,29 @@ class adm_env;
     p.gap = 0;
     p.kind = 2;
     m.dn_pq.push_back(p);
+    d0 = m.dl_delay_last;
     reset_before_k(0, 0, 1, 400.0);
     wait_dn_sync();
-    dl_fill_check("after rst_dn_n");
+    dl_delay_restart(d0, 15, "after rst_dn_n");
     wait_frames(64);
     reg_read(R_CRC_ERRORS, v);
 
-    // upstream alone
+    // a lower value in sync likewise; below 2 the copies come from the previous
+    // hyperframe once the upstream relock applies it
+    up_idle();
+    dl_delay_live(1);
+    d0 = m.dl_delay_last;
     reset_before_k(0, 1, 0, 400.0);
     wait_engine();
-    dl_fill_check("after rst_up_n");
+    up_active();
+    dl_delay_restart(d0, 15, "after rst_up_n with DL_DELAY 1");
     wait_frames(64);
 
     // core alone, with a local sample offered from the first cycle after the release
     vif.lu_mode = 0;
     wait_frames(3);
     n0 = m.cnt[R_TDEST_DROPS];
+    d0 = m.dl_delay_last;
     fork
       begin
         reset_before_k(1, 0, 0, 400.0);
@@ -1480,8 +1573,7 @@ class adm_env;
     if (v != 1) m.fail($sformatf("TDEST_DROPS %0d after the sample offered at the reset release", v));
     wait_dn_sync();
     program_offset();
-    reg_write1(R_DL_DELAY, 16'd5);
-    dl_fill_check("after rst_core_n");
+    dl_delay_restart(d0, 1, "after rst_core_n");
     carriers(8, 32);
     vif.lu_mode = 1;
     for (int c = 0; c < 8; c++) lu_extra[c] = 4;
@@ -1502,7 +1594,10 @@ class adm_env;
     int u_sw;
     int kinds[12];
     int w;
-    vif.t_limit = 1.6e6;
+    int x;
+    int u;
+    bit [15:0] v;
+    vif.t_limit = 3.6e6;
     kinds = '{1, 2, 4, 7, 3, 5, 2, 1, 4, 6, 3, 7};
     power_on($urandom_range(149), 226, $urandom_range(149), 236, 300.0);
     bring_up(4);
@@ -1535,6 +1630,38 @@ class adm_env;
     commit(target);
     u_sw = m.dl_swap_u[$];
     wait_until_u(u_sw + 48);
+
+    // every slot dropped, two a frame to each of 8 carriers, and rst_up_n while the
+    // core reads a frame, half of the time in the first period of a hyperframe:
+    // loc_dl sends only slots that came in, the cut period drains at the first
+    // period start after the relock, and the first period then drains its own drops
+    vif.lu_mode = 0;
+    carriers(8, 32);
+    dl = new;
+    for (int i = 0; i < 256; i++) dl.e[i] = dl_entry(0, 1, 0, 0, (i / 16) % 8);
+    ul = new;
+    wait_not_busy();
+    load_tables(dl, ul);
+    commit(target);
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 40);
+    for (int c = 0; c < 8; c++) reg_write1(R_CARRIER_FLAGS + c, 16'hF);
+    m.ldl_follow = 1;
+    for (int i = 0; i < 8; i++) begin
+      x = i % 2 == 1 ? $urandom_range(14, 2) : 16 * $urandom_range(12, 1) + $urandom_range(14, 2);
+      u = m.up_u + 8;
+      while (m.x_of(u) != x) u++;
+      wait_until_u(u);
+      #(m.up_time(u) + 15.0 * vif.per_up + real'($urandom_range(18, 3)) * vif.per_core - $realtime);
+      do_reset(0, 1, 0, 300.0);
+      wait_engine();
+      wait_until_u(m.eng_first + 40);
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_read(R_CARRIER_FLAGS + c, v);
+      if (v[0]) m.fail($sformatf("carrier %0d flags %h after the relocks, no drop_overflow expected", c, v[3:0]));
+    end
+    if (m.ldl_cut_seen == 0) m.fail("no drain of a cut period seen");
   endtask
 
   // the next four hyperframe starts of one port as missing, present, missing,
@@ -1586,11 +1713,15 @@ class adm_env;
     adm_table ul;
     int target;
     int u_sw;
+    int g0;
+    int n0;
+    real t;
+    real d0;
     bit [15:0] d[$];
     bit [15:0] v;
     vif.t_limit = 3.6e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
-    bring_up(1);
+    bring_up(4);
     d = '{16'b1111_0110_1011_1010, 16'hFFFF, 16'h0, 16'h0, 16'b1110_1001_0111_1010, 16'hFFFF, 16'h0, 16'h8000};
     reg_write(R_DL_COPY0, d);
     carriers(4, 64);
@@ -1614,9 +1745,14 @@ class adm_env;
     end
     for (int r = 0; r < 1; r++) begin
       #(real'($urandom_range(60000)));
+      // written in sync, taken at the relock
+      up_idle();
+      reg_write1(R_DL_DELAY, 16'd1);
+      d0 = m.dl_delay_last;
       do_reset(0, 1, 0, 300.0 + real'($urandom_range(500)));
       wait_engine();
-      dl_fill_check($sformatf("upstream relock %0d", r + 1));
+      up_active();
+      dl_delay_restart(d0, 4, $sformatf("upstream relock %0d", r + 1));
       wait_frames(64);
     end
 
@@ -1629,6 +1765,25 @@ class adm_env;
     dl_fill_check("after upstream K28.5 loss");
     wait_frames(64);
     if (m.ulf_count < 20) m.fail("uplink forwarding delay measured too rarely");
+
+    // clk_up stops for 80 clk_dn periods while the upstream port stays in sync: the
+    // downstream TX port half runs empty after a whole frame, leaves out the rest of
+    // the hyperframe and starts again with X = 0 at the fill it had
+    while (m.x_of(m.up_u) < 40 || m.x_of(m.up_u) > 160) @(posedge vif.clk_up);
+    g0 = m.dl_gaps;
+    m.dl_gap_ok = 1;
+    t = $realtime;
+    hold_clock(1, 80.0 * vif.per_dn);
+    m.dn_slip(t);
+    m.ulf_delay_ref = -1;
+    n0 = m.dl_k_count;
+    while (m.dl_k_count < n0 + 1) @(posedge vif.clk_dn);
+    m.dl_gap_ok = 0;
+    if (m.dl_gaps != g0 + 1)
+      m.fail($sformatf("downstream TX runs empty %0d times after clk_up stopped, once expected", m.dl_gaps - g0));
+    dl_fill_check("after clk_up stopped");
+    wait_dn_sync();
+    wait_frames(40);
     m.note($sformatf("upstream RX to TX %0.2f word cycles, uplink forwarding %0.3f ns", m.ul_delay_ref, m.ulf_delay_ref));
   endtask
 
@@ -1794,6 +1949,7 @@ class adm_env;
     int target;
     int u_sw;
     int n0;
+    int h;
     vif.t_limit = 1.2e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(4);
@@ -1818,12 +1974,24 @@ class adm_env;
     dl.e[2 * 16 + 5] = 0;
     dl.e[3 * 16 + 5] = dl_entry(1, 0, 9, 4, 0);
     dl.e[6 * 16 + 1] = 0;
+    // every uplink slot from a downstream slot, for the HFN steps below
+    ul = ul_full(1, 0, 1, 13, 4);
     load_tables(dl, ul);
     commit(target);
     u_sw = m.dl_swap_u[$];
     n0 = m.dl_frames_checked;
     wait_until_u(u_sw + 16 + 7 * 16 + 8);
     if (m.dl_frames_checked - n0 < 7 * 16) m.fail("too few downstream frames checked after the change");
+
+    // the baseband raises its HFN by 17 and two hyperframes later by 40; the uplink
+    // table position follows X alone, so every slot of the frames after each load
+    // still comes from its source
+    h = (fdiv(m.up_u, 256) + 1) * 256;
+    m.hfn_step_u.push_back(h);
+    m.hfn_step_d.push_back(17);
+    m.hfn_step_u.push_back(h + 512);
+    m.hfn_step_d.push_back(40);
+    n0 = m.ul_frames_checked;
 
     // one sample a cycle to a carrier outside the design saturates TDEST_DROPS
     vif.lu_mode = 3;
@@ -1835,6 +2003,8 @@ class adm_env;
     reg_expect(R_TDEST_DROPS, 16'h0000, "TDEST_DROPS after a write");
 
     if (m.up_u < m.up_bfn_step_u + 2 * 256) m.fail("the run ends before the BFN step has reached both TX ports");
+    if (m.up_u < h + 512 + 160 || m.ul_frames_checked - n0 < 3 * 256)
+      m.fail("the run ends before the uplink frames after both HFN steps are checked");
   endtask
 
   // slips

@@ -146,12 +146,12 @@ module latency_top;
   endtask
 
   // downlink realignment banks
-  longint dw_t[2][128];
-  longint dw_rx[2][128];
-  bit [29:0] dw_v[2][128];
-  int dw_s[2][128];
-  bit dw_ok[2][128];
-  bit dw_early[2][128];
+  longint dw_t[2][256];
+  longint dw_rx[2][256];
+  bit [29:0] dw_v[2][256];
+  int dw_s[2][256];
+  bit dw_ok[2][256];
+  bit dw_early[2][256];
   longint dr_t[2][8];
   longint dr_wt[2][8];
   longint dr_rx[2][8];
@@ -172,7 +172,7 @@ module latency_top;
     bit [29:0] v;
     for (int b = 0; b < 2; b++) begin
       if (!dlr_men[b]) continue;
-      a = int'(dlr_addr[9 * b +: 7]);
+      a = int'(dlr_addr[9 * b +: 8]);
       if (dlr_wen[b]) begin
         v = dlr_din[32 * b +: 30];
         dw_t[b][a] = e;
@@ -212,7 +212,7 @@ module latency_top;
     if (v == 0) return;
     for (int b = 0; b < 2; b++)
       if (dr_ok[b][slot] && dr_v[b][slot] == v && e - dr_t[b][slot] < 24) begin
-        measured(dr_early[b][slot] ? "ds" : "dl", dr_s[b][slot], slot, int'(tb.dut.dl_delay),
+        measured(dr_early[b][slot] ? "ds" : "dl", dr_s[b][slot], slot, int'(tb.dut.u_dn_framer.delay_q),
                  (e - dr_rx[b][slot]) - (dr_t[b][slot] - dr_wt[b][slot]),
                  dr_wt[b][slot] - dr_rx[b][slot], e - dr_t[b][slot]);
         dr_ok[b][slot] = 0;
