@@ -288,7 +288,7 @@ what the reading found, with what the bench found while the change was tested.
      - see the ECO's run record
    * - E5
      - high
-     - ``test=slip`` on release 1.0: after an underflow the upstream TX port half restarts with the words that the core wrote while it waited, and its frames leave the pins 44 to 65 word cycles after the RX ones instead of 33.
+     - ``test=slip`` on release 1.0: after an underflow the upstream TX port half restarts with the words that the core wrote while it waited, and its frames leave the pins 44 to 65 word cycles after the RX ones instead of 32.
      - The port half discards what the FIFO holds while it waits, and its underflow restarts the framer at the next core frame with X = 0 through a toggle and a two-flop synchronizer, as at link start.
      - ``test=slip``
      - fails on release 1.0 (listed), passes on release 1.1
@@ -303,3 +303,45 @@ A clear and a slip of the same FIFO in one cycle cannot be placed by the bench,
 because the clear's cycle is fixed by packet handling. The register's next
 state is ``(bits & ~clear) | slips``, so the slip wins. That outcome rests on
 the RTL and on the equivalence proof of the ECO's netlist, not on a run.
+
+Release 1.2 faults
+------------------
+
+Simulation of release 1.1 at the block's ports against the requirements, this
+specification and the integration notes found five faults. Each was mended in
+the RTL and has a bench check that fails on release 1.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 17 18
+
+   * - #
+     - failing case
+     - fix
+     - test
+     - result
+   * - G1
+     - The downstream TX port half restarts at the next 2 words after any underflow, inside a frame, and the framer compares its cycle count with the live ``DL_DELAY``. A ``DL_DELAY`` write in sync, or a stop of ``clk_up`` with the upstream port in sync, leaves every later frame a word late or early, and ``DN_TX_FILL`` wrong.
+     - The port half starts only at a K28.5 word with 2 words seen and drops the words ahead of it, and the framer takes ``DL_DELAY`` only when it starts.
+     - ``test=resets`` (writes in sync), ``test=relock`` (``clk_up`` stopped for 80 ``clk_dn`` periods)
+     - fails on release 1.1, passes on release 1.2
+   * - G2
+     - At 16-cycle frames a forward by 15 frames is overwritten at its bank address by the copy for the next period before the framer reads it, so slots are lost.
+     - The realignment address holds bit 0 of the copy's period tag, with a valid flop for each of 256 addresses a bank.
+     - ``test=throughput`` (``DL_DELAY`` 15, forwards by 15 frames)
+     - fails on release 1.1, passes on release 1.2
+   * - G3
+     - The port FIFO rows are reset by the writer's reset while the other half still reads them, so zero words reach the slot engines and ``loc_dl``.
+     - The rows take no reset.
+     - ``test=reset_sweep`` (``rst_up_n`` in mid-traffic, every slot dropped)
+     - fails on release 1.1, passes on release 1.2
+   * - G4
+     - An HFN that differs from the predicted one counts as a mispredicted uplink frame, which zeroes uplink slots 0 to 3.
+     - Only a frame number X that differs from the prediction counts.
+     - ``test=stale`` (HFN raised by 17 and by 40)
+     - fails on release 1.1, passes on release 1.2
+   * - G5
+     - After a loss of upstream sync in period 0, the first period after the relock (period 0 again) continues the cut one, so its drain begins with the old drops and the regions overflow.
+     - The first frame processed after a loss of upstream sync starts a new period.
+     - ``test=reset_sweep`` (``rst_up_n`` at X = 0 to 14)
+     - fails on release 1.1, passes on release 1.2

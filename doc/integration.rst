@@ -407,8 +407,9 @@ cleared through synchronizers in each other's clocks.
      - shift-clock divider, and in the test modes every register
 
 After ``rst_core_n`` is released, the tables are cleared for 256 ``clk_core``
-cycles (``STATUS`` bit 4 high). The upstream port reaches sync at least 133 us
-after its first K28.5 word.
+cycles (``STATUS`` bit 4 high). The upstream port enters sync at its second
+K28.5 word, 66.7 us after the first, and both TX ports start with the next
+frame X = 0, 133 us after the first.
 
 Scan
 ----
@@ -515,17 +516,24 @@ manual, section Registers). After the resets:
 2. Write ``UL_OFFSET``, the number of basic frames by which upstream TX
    numbering runs behind upstream RX. Upstream TX frame T then leaves the pins
    ``UL_OFFSET`` basic frames plus 32 ``clk_up`` cycles after RX frame T
-   arrives.
+   arrives. Write it once, since a write while the upstream TX port runs
+   disturbs one uplink frame and the local samples of two periods
+   (specification, section Derived timelines).
 3. Once the downstream port is in sync (``STATUS`` bit 1), read
-   ``DN_RX_ARRIVAL`` and write ``DN_RX_OFFSET`` at least 4 core cycles later
-   than it, modulo the core frame, so that a shift of one ``clk_dn`` word
-   between relocks cannot move a downstream frame into another core frame.
+   ``DN_RX_ARRIVAL`` and write ``DN_RX_OFFSET`` from it: ``DN_RX_ARRIVAL + 4``
+   to 15 for an arrival up to 11, else 0 to ``DN_RX_ARRIVAL - 4``
+   (specification, section Downstream RX read pattern). Read
+   ``DN_RX_ARRIVAL`` again after every downstream relock, and program
+   ``DN_RX_OFFSET`` again when the arrival moved by more than one ``clk_dn``
+   word.
 4. Read ``DN_TX_FILL`` after every reset or relock of either port. The delay
    from the upstream RX pins to the downstream TX pins less ``DN_TX_FILL``
    ``clk_dn`` cycles is the same after every reset and relock, so the delay
    reported for this radio must be corrected by it.
-5. Write ``DL_DELAY`` if the reset value of 4 does not suit, then the carriers
-   and the tables, and commit. The tables swap at the hyperframe named in the
+5. Write ``DL_DELAY`` if the reset value of 4 does not suit. The framer takes
+   it when it next starts, so a value written in sync applies after a pulse of
+   ``rst_up_n`` (300 ns) and the relock, after which ``DN_TX_FILL`` is read
+   again. Then write the carriers and the tables, and commit. The tables swap at the hyperframe named in the
    commit's acknowledgement.
 
 Hand-off views

@@ -125,7 +125,7 @@ Port behaviour in reset
    * - ``up_tx_*``, ``dn_tx_*``
      - ``32'h0`` and no K flags
    * - ``up_rx_*``, ``dn_rx_*``
-     - ignored
+     - ignored, and after the release of the port's reset up to the fifth rising edge of its word clock (specification, section Resets)
    * - ``loc_dl_tvalid``
      - 0
    * - ``loc_ul_tready``
@@ -165,7 +165,7 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - ``DL_DELAY``
      - RW
      - 4
-     - [3:0] downstream TX timing after the upstream RX core frame, in core cycles
+     - [3:0] downstream TX timing after the upstream RX core frame, in core cycles; taken when the downstream TX framer starts
    * - 0x003
      - ``DN_RX_OFFSET``
      - RW
@@ -190,12 +190,12 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - ``STATUS``
      - RO
      -
-     - [0] upstream in sync, [1] downstream in sync, [2] active downlink bank, [3] active uplink bank, [4] tables busy, [5] commit pending
+     - [0] upstream in sync, [1] downstream in sync, [2] active downlink bank, [3] active uplink bank, [4] tables busy, [5] commit pending (a commit accepted whose swaps and copies are not yet complete)
    * - 0x00E
      - ``CRC_ERRORS``
      - counter
      - 0
-     - packets dropped for a bad CRC, an unknown operation or a loss of sync, from either port
+     - packets dropped for a bad CRC, an unknown operation or a loss of sync, from either port, or a packet from downstream that is not an acknowledgement
    * - 0x00F
      - ``TDEST_DROPS``
      - counter
@@ -215,7 +215,7 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - ``DN_MISSED``
      - counter
      - 0
-     - core frames without a downstream frame while the downstream port was in sync
+     - core frames without a downstream frame while the downstream port was in sync; the first core frame after the port enters sync may count one
    * - 0x013
      - ``DN_TX_FILL``
      - RO
