@@ -801,13 +801,8 @@ package adm_model_pkg;
 
     // slot content
 
-    // upstream RX slots are idle (0) from frame up_idle_from[i] to up_idle_to[i] - 1
-    int up_idle_from[$];
-    int up_idle_to[$];
-
     function bit [29:0] up_slot(int u, int s);
       bit [31:0] h;
-      foreach (up_idle_from[i]) if (u >= up_idle_from[i] && u < up_idle_to[i]) return 30'h0;
       h = hash3(seed ^ 32'h1111, u, s);
       return h[29:0];
     endfunction

@@ -491,27 +491,12 @@ class adm_env;
     program_offset();
   endtask
 
-  // Upstream RX slots stay idle from 20 frames before a DL_DELAY write in sync
-  // until the framer starts again. The forwarding latency probe files each slot
-  // under the register value, not under the delay that the framer applies.
-  task automatic up_idle();
-    m.up_idle_from.push_back(m.up_u + 2);
-    m.up_idle_to.push_back(NEVER);
-    wait_frames(20);
-  endtask
-
-  task automatic up_active();
-    m.up_idle_to[$] = m.up_u + 2;
-  endtask
-
   // the framer takes DL_DELAY only when it starts, so a new value needs an upstream relock
   task automatic set_dl_delay(int dl_delay);
     if (dl_delay != m.dl_delay_at(m.up_u)) begin
-      up_idle();
       reg_write1(R_DL_DELAY, 16'(dl_delay));
       do_reset(0, 1, 0, 400.0);
       wait_engine();
-      up_active();
     end else reg_write1(R_DL_DELAY, 16'(dl_delay));
     m.dl_delay_ref = -1;
   endtask
@@ -581,17 +566,16 @@ class adm_env;
     adm_table ul;
     int target;
     int u_sw;
+    int u_full;
     bit [15:0] d[$];
     longint c0;
     vif.t_limit = 1.0e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
-    // the reset value of DL_DELAY, which needs no relock ahead of the power window
     bring_up(4);
     // vendor subchannels are listed too: they must not be copied
     d = '{16'b1011_0110_1011_1010, 16'hFFFF, 16'h0000, 16'h8001, 16'b0110_1001_0110_1010, 16'h0000, 16'hFFFF, 16'h0000};
     reg_write(R_DL_COPY0, d);
     carriers(8, 32);
-    reg_write1(R_DN_MISSED, 0);
     dl = dl_full(1, 14, 0, 8, 1);
     ul = ul_full(1, 1, 1, 13, 8);
     vif.lu_mode = 1;
@@ -601,9 +585,17 @@ class adm_env;
     commit(target);
     u_sw = m.dl_swap_u[$];
     wait_until_u(u_sw + 32);
+
+    // the relock for DL_DELAY 6 runs under traffic ahead of the power window and can
+    // count a core frame without a downstream frame, so DN_MISSED is cleared after it
+    set_dl_delay(6);
+    wait_dn_sync();
+    reg_write1(R_DN_MISSED, 0);
+    wait_frames(32);
+    u_full = m.up_u;
     c0 = vif.core_cycles;
     $display("FIGURE full_load_start_ns %0d", longint'($realtime));
-    wait_until_u(u_sw + 32 + 256);
+    wait_until_u(u_full + 256);
     $display("FIGURE full_load_end_ns %0d", longint'($realtime));
     $display("FIGURE cycles %0d", vif.core_cycles - c0);
     wait_frames(4);
@@ -1511,12 +1503,10 @@ class adm_env;
     dl_fill_check("before resets");
 
     // a raise in sync waits for the next framer start, here an upstream relock
-    up_idle();
     dl_delay_live(15);
     d0 = m.dl_delay_last;
     reset_before_k(0, 1, 0, 400.0);
     wait_engine();
-    up_active();
     dl_delay_restart(d0, 5, "after rst_up_n with DL_DELAY 15");
     wait_frames(20);
 
@@ -1538,12 +1528,10 @@ class adm_env;
 
     // a lower value in sync likewise; below 2 the copies come from the previous
     // hyperframe once the upstream relock applies it
-    up_idle();
     dl_delay_live(1);
     d0 = m.dl_delay_last;
     reset_before_k(0, 1, 0, 400.0);
     wait_engine();
-    up_active();
     dl_delay_restart(d0, 15, "after rst_up_n with DL_DELAY 1");
     wait_frames(64);
 
@@ -1746,12 +1734,10 @@ class adm_env;
     for (int r = 0; r < 1; r++) begin
       #(real'($urandom_range(60000)));
       // written in sync, taken at the relock
-      up_idle();
       reg_write1(R_DL_DELAY, 16'd1);
       d0 = m.dl_delay_last;
       do_reset(0, 1, 0, 300.0 + real'($urandom_range(500)));
       wait_engine();
-      up_active();
       dl_delay_restart(d0, 4, $sformatf("upstream relock %0d", r + 1));
       wait_frames(64);
     end
