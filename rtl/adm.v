@@ -48,6 +48,7 @@ module adm #(
     localparam GROUP_UP_TX_CORE = 0;
     localparam GROUP_CFG = 0;
     localparam GROUP_MBIST = 0;
+    localparam GROUP_LOC_DL = 0;
 
     localparam GROUP_UP_RX_PORT = 1;
     localparam GROUP_UP_RX_CORE = 1;
@@ -55,7 +56,6 @@ module adm #(
     localparam GROUP_UP_DEFRAMER = 1;
     localparam GROUP_DL_REMAP = 1;
     localparam GROUP_DN_FRAMER = 1;
-    localparam GROUP_LOC_DL = 1;
 
     localparam GROUP_DN_RX_PORT = 2;
     localparam GROUP_DN_RX_CORE = 2;
@@ -79,7 +79,7 @@ module adm #(
     localparam [47:0] CARRIER_GROUP = {
         2'd3, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1, 2'd3, 2'd2,
         2'd1, 2'd3, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0,
-        2'd0, 2'd3, 2'd2, 2'd2, 2'd0, 2'd1, 2'd0, 2'd0
+        2'd0, 2'd3, 2'd2, 2'd2, 2'd0, 2'd1, 2'd0, 2'd2
     };
 
     wire [3:0] clk_core_g;

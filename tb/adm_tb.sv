@@ -770,7 +770,7 @@ class adm_env;
   function automatic int watch_group(int i);
     case (i)
       0: return 0;
-      1: return 1;
+      1: return 0;
       2: return 1;
       default: return 2;
     endcase
