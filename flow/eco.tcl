@@ -167,6 +167,38 @@ foreach scene {slow typ fast} {
   }
 }
 
+# A logic gate that drives a long net gets a buffer next to it that takes the
+# net, where the slow corner's slew at its output or a load is within 10% of
+# sign-off's 2.507 ns (2.25 ns), because sign-off takes 1.12 times the
+# extracted capacitance there (run c6: an o21ai_1 over 460 um at 2.69 ns)
+set weak_nets {}
+if { ![info exists ::env(ECO_LOCKED)] } {
+  set_max_transition 2.25 [current_design]
+  with_output_to_variable checks { report_check_types -scenes slow -max_slew -violators }
+  set_max_transition 10.0 [current_design]
+  foreach line [split $checks "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || [get_property $pin is_clock] } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $drivers] != 1 || [get_full_name $net] in $weak_nets } {
+      continue
+    }
+    set driver_inst [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
+    if { [$driver_inst getMaster] == "NULL" || [[$driver_inst getMaster] isBlock]
+         || [regexp {^sg13g2_(buf|inv)_} [[$driver_inst getMaster] getName]] } {
+      continue
+    }
+    lappend weak_nets [get_full_name $net]
+  }
+  puts "eco: [llength $weak_nets] nets of a logic gate within 10% of the slew limit"
+}
+
 # with ECO_LOCKED, the ECO's slow pins in this mode and in the test modes
 if { [info exists ::env(ECO_LOCKED)] } {
   set slow [eco_slow_pins]
@@ -428,6 +460,14 @@ foreach name $slew_pins {
     insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_4 \
       -buffer_name eco_slew_[next_added eco_slew] -net_name eco_slew_$added -location [pin_center $pin]
   }
+}
+
+# the logic gates' long nets
+foreach net_name $weak_nets {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+    -buffer_name eco_slew_[next_added eco_slew] -net_name eco_slew_$added -location [pin_center $driver]
 }
 
 # capacitance at an output: a buffer or inverter is made large, any other

@@ -75,6 +75,11 @@ reason = "toggles: the upstream hyperframe mark for the downstream TX phase coun
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_*_rx_fifo.*slip_toggle_q", "u_up_tx_fifo.*restart_toggle_q"]
+reason = "toggles: a slip of an RX FIFO on the port clock, and an underflow of the upstream TX port half, each taken into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["tst_mbist_start"]
 reason = "tester pin that starts an MBIST session"
 

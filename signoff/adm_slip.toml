@@ -17,11 +17,6 @@ start = "build/flow/results/ihp-sg13g2/adm/c3/6_final.odb"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the frozen database of release 1.0"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_*_rx_fifo.*slip_toggle_q", "u_up_tx_fifo.*restart_toggle_q"]
-reason = "toggles: a slip of an RX FIFO on the port clock, and an underflow of the upstream TX port half, each taken into the core through a two-flop synchronizer"
-
 # the ECO's own targets. The patch is about 750 cells: 712 gates and 24 flops
 # from the proved cones (eco/cones.py, run slip8; its first estimate of about
 # 500 came from cones that reused inner nets and were wrong), some twenty
