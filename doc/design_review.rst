@@ -345,3 +345,11 @@ the RTL and has a bench check that fails on release 1.1's RTL.
      - The first frame processed after a loss of upstream sync starts a new period.
      - ``test=reset_sweep`` (``rst_up_n`` at X = 0 to 14)
      - fails on release 1.1, passes on release 1.2
+
+The 512 valid flops of G2 are in scan group 1 with the rest of ``dl_remap``.
+In run c6 they left group 1 with 27.11% of the scan flops and its chains at
+736 flops against 646 in group 0 (13.9% apart), against the targets of 23 to
+27% a group and chains within 5%. ``loc_dl`` therefore moves to group 0 and
+carrier 0 to group 2 (``GROUP_LOC_DL`` and ``CARRIER_GROUP`` in ``adm.v``),
+which gives groups of 24.64 to 25.66% and chains of 668 to 697 flops in run
+c7. Only the test-mode clock of those registers changes.

@@ -108,4 +108,22 @@ Not done
   releases' databases and needs their whole sign-off again (timing, DRC and
   LVS of the trial's database were not run, nor ``run.sh`` on its GDS).
 - ``run.sh`` was run on the GDS of runs c3 and c4, ``pins.sh`` on their
-  databases and on the trial's, not on those of later runs.
+  databases and on the trial's, and on those of runs c6 and c7 (below).
+  ``run.sh`` was not run on the GDS of runs c6 and c7, nor the trial repair
+  on their databases.
+
+Release 1.2
+-----------
+
+The databases of release 1.2 are routed anew, so other nets meet the ratio.
+``pins.sh`` on the final database of run c7 (release 1.2)::
+
+   antenna macro pins: u_cwu.u_macro/A_ADDR[5] on net22351: 233.1 = route 162.9 + macro 70.2 (required 200)
+   antenna macro pins: u_ulr1.u_macro/A_ADDR[6] on net24475: 206.8 = route 151.4 + macro 55.4 (required 200)
+   antenna macro pins: 1916 pins, 2 over the required ratio
+   antenna macro pins: 0 passed, 1 failed
+
+On run c6's database three pins were over (206.6 at ``u_cwd``'s
+``A_ADDR[4]``, 205.7 at ``u_dlr1``'s ``A_ADDR[4]``, 201.4 at ``u_cwd``'s
+``A_DIN[10]``). ``make signoff`` runs ``pins.sh`` as a step, which stands as a
+listed miss under the ``adm:antenna`` row of ``signoff/pending``.
