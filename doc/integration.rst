@@ -8,62 +8,41 @@ functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
 Every measured figure here names the run that made it. The sections after
-this one give release 1.0, from run ``c3`` (the committed flow with its ECO
-stage, on the frozen RTL) and the sign-off of that run in both variants,
-unless they name another run. The views are made again from the final
-database by ``make handoff``.
+this one give release 1.2, from run ``c7`` (the committed flow with its ECO
+stage) and the sign-off of that run in both variants, unless they name
+another run. The views are made again from the final database by ``make
+handoff``.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the register ``FIFO_SLIPS`` at 0x016 (interface manual,
-section Registers): write 1 to clear, bit 0 upstream RX, 1 downstream RX, 2
-upstream TX, 3 downstream TX, each set when its FIFO drops a word because it
-is full. It also corrects the upstream TX restart after an underflow
-(specification, section Full FIFOs). Both come as a functional ECO on the
-final database of run ``c3`` (``runs/eco_slip.rst``); the database of release
-1.1 is that of run ``c5`` (equal to that of run ``c4`` cell for cell and wire
-for wire), ``make signoff`` from a clean checkout of d70b8dc, which rebuilds
-run ``c3`` and applies the ECO (``make eco_slip``). Its views are
-made by ``make handoff FLOW_VARIANT=slip HANDOFF_SIGNOFF=build/signoff/adm_slip-func
-HANDOFF_SIGNOFF_SHIFT=build/signoff/adm_slip-shift``.
+Release 1.2 mends five faults at the block's ports (design review, section
+Release 1.2 faults) and holds release 1.1's ``FIFO_SLIPS`` register in its
+RTL. The block is laid out anew from RTL, so every view changes. What a chip
+team has to read again, and what stays:
 
-What a chip team has to read again, and what stays:
-
-- Pins, outline, keep-out and supply taps do not change: the sign-off's
-  frozen check of run ``c4`` found 0 changes of pins, outline and placement,
-  and no cell of release 1.0 moved or was removed. The LEF abstract reads
-  back as that of release 1.0 did.
-- The netlist and GDS: 880 cells more, fill and decap aside (688 gates, 24
-  flops, 2 clock-tree leaf buffers and 15 split buffers of the patch, 60
-  buffers and delay cells of the repair passes, 91 antenna diodes), and one
-  flop of release 1.0 sized up in place (``u_cfg.reg_addr[0]``). Most of
-  them stand in and around the configuration block's read mux, below SRAM
-  ``u_tdl0``. 1,915 nets of release 1.0 have new routes and 789 nets are
-  new, on Metal2 to Metal5 (``eco/footprint.py``; wire length +108 mm,
-  +2.7%).
-- The chain definitions: the 24 new flops join chains 1, 2, 4, 5, 8, 10, 11
-  and 14, each on a leaf of its own clock tree and scan group. Chains are
-  644 to 672 flops (release 1.0: 644 to 669), groups 24.43% to 25.30%, and
-  the longest load takes 672 divider cycles (26.9 us at 100 MHz).
-- The Liberty views, parasitics and port SDC are made again from run
-  ``c4``'s database; no port changed function or budget. Their read-back
-  is given in section Hand-off views.
-- The IR maps: 112.6 mW on ``test=workload`` against 112.3 mW, worst drop
-  0.96% func and 0.45% shift, as in release 1.0 (sign-off of run ``c4``).
-- The worst slacks of run ``c4``'s sign-off: func setup +0.157 ns at the slow
-  corner (release 1.0: +0.186 ns), hold +0.039 ns in the test modes at the
-  fast corner.
+- Outline, keep-out, pins and supply taps are those of the earlier releases,
+  since the floorplan states them (sections below). The abstract reads back
+  against them.
+- ``DL_DELAY`` is taken when the downstream TX framer starts. A value written
+  in sync applies after the next upstream relock (section Configuration).
+- The netlist, GDS, Liberty views, parasitics and port constraints are made
+  from run ``c7``'s database, with the figures of the sections below.
+- The chain definitions: ``loc_dl`` shifts on ``shift_clk0`` and carrier 0 on
+  ``shift_clk2``, and the chains are 668 to 697 flops in groups of 24.64 to
+  25.66% (section Scan).
+- The IR maps and supply currents are at the slow corner (1.08 V, 125 C),
+  which the requirements name for every target.
 
 Outline and keep-out
 --------------------
 
 The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
-``c3`` database. The origin is the southwest corner and the block is placed
+``c7`` database. The origin is the southwest corner and the block is placed
 unrotated.
 
 The keep-out at the northeast corner is a quarter of the width by a third of
-the height, snapped to the site and row grid: in run ``c3`` it runs from
+the height, snapped to the site and row grid: in run ``c7`` it runs from
 (1,798.08, 1,141.56) to the northeast corner, 599.52 by 570.78 um. The block
 has no cells, routing or supply shapes there on any layer, and the abstract
 has no obstruction there. It is reserved for the chip's jitter-cleaning PLL,
@@ -79,7 +58,7 @@ Pins
 Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
 pins are spread over the middle of their stretch of edge.
 
-.. list-table:: Signal pins of run c3
+.. list-table:: Signal pins of run c7
    :header-rows: 1
 
    * - edge
@@ -130,10 +109,10 @@ three on the north edge west of the keep-out and two on the south edge. Each
 via array on every tap. The block has no other supply pin and no ring.
 
 The currents are those of the static IR analysis of the sign-off of run
-``c3``: the func variant runs ``test=workload`` (112 mW) and the shift variant
-``test=shift_random`` (52.4 mW), at the typical corner and 1.2 V.
+``c7``: the func variant runs ``test=workload`` (91.6 mW) and the shift
+variant ``test=shift_random`` (44.1 mW), at the slow corner (1.08 V, 125 C).
 
-.. list-table:: Supply taps and their currents, run c3
+.. list-table:: Supply taps and their currents, run c7
    :header-rows: 1
 
    * - rail
@@ -144,91 +123,92 @@ The currents are those of the static IR analysis of the sign-off of run
    * - ``VDD``
      - south
      - 526.6 to 562.6
-     - 23.8
-     - 9.9
+     - 21.3
+     - 9.2
    * - ``VDD``
      - south
      - 1,726.6 to 1,762.6
-     - 24.5
-     - 11.3
+     - 23.4
+     - 10.9
    * - ``VDD``
      - north
      - 226.6 to 262.6
-     - 14.8
-     - 7.0
+     - 12.9
+     - 6.4
    * - ``VDD``
      - north
      - 826.6 to 862.6
-     - 15.5
-     - 7.6
+     - 13.5
+     - 6.9
    * - ``VDD``
      - north
      - 1,426.6 to 1,462.6
-     - 15.0
-     - 7.8
+     - 13.7
+     - 7.5
    * - ``VSS``
      - south
      - 576.6 to 612.6
-     - 23.0
-     - 9.8
+     - 20.7
+     - 9.0
    * - ``VSS``
      - south
      - 1,776.6 to 1,812.6
-     - 23.4
-     - 10.8
+     - 22.2
+     - 10.3
    * - ``VSS``
      - north
      - 276.6 to 312.6
-     - 16.4
-     - 7.7
+     - 14.4
+     - 7.1
    * - ``VSS``
      - north
      - 876.6 to 912.6
-     - 16.0
-     - 7.8
+     - 14.0
+     - 7.1
    * - ``VSS``
      - north
      - 1,476.6 to 1,512.6
-     - 14.8
-     - 7.6
+     - 13.6
+     - 7.3
 
-The chip's static IR budget is 2% of the supply (24 mV). With every tap held
-at its nominal voltage, the block's own worst drop is the share of that budget
-that it takes, and the chip's grid and package must stay within the rest.
+The chip's static IR budget is 2% of the supply (21.6 mV at the slow corner).
+With every tap held at its nominal voltage, the block's own worst drop is the
+share of that budget that it takes, and the chip's grid and package must stay
+within the rest.
 
-.. list-table:: Worst static drop inside the block, run c3
+.. list-table:: Worst static drop inside the block, run c7, slow corner
    :header-rows: 1
 
    * - workload
      - rail
      - drop (mV)
-     - of 1.2 V
+     - of 1.08 V
      - share of the 2% budget
    * - func
      - ``VDD``
-     - 9.84
-     - 0.82%
-     - 41%
+     - 9.62
+     - 0.89%
+     - 45%
    * - func
      - ``VSS``
-     - 11.45
-     - 0.95%
-     - 48%
+     - 11.37
+     - 1.05%
+     - 53%
    * - shift
      - ``VDD``
-     - 4.77
-     - 0.40%
+     - 4.42
+     - 0.41%
      - 20%
    * - shift
      - ``VSS``
-     - 5.41
-     - 0.45%
-     - 23%
+     - 5.11
+     - 0.47%
+     - 24%
 
 The specification limits the block's drop to 1.6% at the workload's power,
 so that it stays within the 2% at 1.25 times that power. The worst drop of run
-``c3`` (0.95% on ``VSS``) becomes 1.19% at 1.25 times the power, 60% of the
-budget, which leaves 0.81% (9.7 mV) for the chip's grid and package.
+``c7`` (1.05% on ``VSS``) becomes 1.32% at 1.25 times the power, 66% of the
+budget, which leaves 0.68% (7.4 mV) for the chip's grid and package.
 
 Clocks and port budgets
 -----------------------
@@ -313,7 +293,7 @@ from the port to the first register or from the last register to the port,
 clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
 ``tst_mode`` and ``tst_se`` are static in every mode.
 
-.. list-table:: Clock arrival at the reference register of each budget, run c3 (ns)
+.. list-table:: Clock arrival at the reference register of each budget, run c7 (ns)
    :header-rows: 1
 
    * - clock
@@ -321,17 +301,17 @@ clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
      - typical
      - fast
    * - ``clk_core``
-     - 1.86 to 2.07
-     - 1.20 to 1.34
-     - 0.84 to 0.93
+     - 1.77 to 1.96
+     - 1.15 to 1.27
+     - 0.79 to 0.88
    * - ``clk_up``
-     - 1.09 to 1.21
-     - 0.70 to 0.78
-     - 0.48 to 0.54
+     - 1.10 to 1.23
+     - 0.71 to 0.80
+     - 0.49 to 0.55
    * - ``clk_dn``
-     - 1.19 to 1.32
-     - 0.77 to 0.86
-     - 0.54 to 0.60
+     - 1.10 to 1.23
+     - 0.72 to 0.80
+     - 0.50 to 0.56
 
 The constraints take as reference the register whose arrival lies nearest
 the mean of the clock's registers, and each figure gives its early and late
@@ -415,10 +395,10 @@ Scan
 ----
 
 The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
-4g+3 form group g and shift on ``shift_clk{g}``. Run ``c3`` has 10,567 scan
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``c7`` has 10,854 scan
 flops and 39 lockup latches.
 
-.. list-table:: Chains of run c3
+.. list-table:: Chains of run c7
    :header-rows: 1
 
    * - group
@@ -428,19 +408,19 @@ flops and 39 lockup latches.
    * - 0
      - 0 to 3
      - ``shift_clk0``
-     - 644, 645, 645, 645
+     - 678, 679, 679, 679
    * - 1
      - 4 to 7
      - ``shift_clk1``
-     - 668, 668, 668, 669
+     - 670, 670, 670, 670
    * - 2
      - 8 to 11
      - ``shift_clk2``
-     - 660, 660, 661, 661
+     - 696, 696, 696, 697
    * - 3
      - 12 to 15
      - ``shift_clk3``
-     - 668, 668, 668, 669
+     - 668, 668, 669, 669
 
 Chain 2 and chains 4 to 15 each hold three lockup latches, and chains 0, 1
 and 3 none. The chain definitions name every chain's group, shift clock,
@@ -449,15 +429,15 @@ order, both as JSON and as a DEF ``SCANCHAINS`` section.
 
 The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
 is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
-into every chain, so a load of the longest chain of run ``c3`` takes 669
-divider cycles (26.8 us at 100 MHz). The divider state is output on
+into every chain, so a load of the longest chain of run ``c7`` takes 697
+divider cycles (27.9 us at 100 MHz). The divider state is output on
 ``tst_phase``.
 
 To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
 sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
-``tst_se`` net plus 10 ns before the next edge. In run ``c3`` that delay is
-5.32 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
-at least 15.4 ns. One divider cycle then gives each group its capture
+``tst_se`` net plus 10 ns before the next edge. In run ``c7`` that delay is
+6.34 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
+at least 16.4 ns. One divider cycle then gives each group its capture
 edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
 as before and unloads the chains while it loads the next pattern. The
 functional inputs are applied ahead of the capture edges and held through
@@ -576,47 +556,34 @@ The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
 corners, the late library for setup and the early one for hold. On the views
-of run ``c3`` all 1,802 abstract checks pass and every port agrees within
-0.3 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
-ports), against the check's 15 ps. With the late library read for hold as
-well, as the views of run ``c2`` had to be, the slow corner read up to 17.6
-ps too much output hold slack on 40 func ports and 8 scan outputs.
-
-The views of release 1.1 (run ``c4``'s database, made by ``make handoff``
-from the sign-off of run ``c4``) read back the same way: all 1,802 abstract
-checks pass, and every port agrees within 0.3 ps at the func slow corner,
-0.2 ps at the func fast corner and 0.1 ps for the scan ports. Their
-``tst_se`` delay is 5.29 ns at the slow corner (release 1.0: 5.32 ns), so the
-tester's wait of section Scan stays as it is. On these views the late
-library given as the early one is only 3.8 ps optimistic at the slow shift
-corner, under the check's tolerance, so the check's bad input now moves every
-scan output of the early slow shift view 30 ps later instead.
-The views of run ``c5`` read back the same way, and this bad input was
-caught on them.
+of run ``c7`` all 1,802 abstract checks pass and every port agrees within
+0.4 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
+ports), against the check's 15 ps. With the late library
+read for hold as well, as the views of run ``c2`` had to be, the slow corner
+of run ``c2`` read up to 17.6 ps too much output hold slack on 40 func ports
+and 8 scan outputs. The check's bad input moves every scan output of the
+early slow shift view 30 ps later and must fail.
 
 Not checked
 -----------
 
-- The figures are those of run ``c3``: ``make signoff`` from a clean checkout
-  of commit 77ef9f5. Its sign-off found no slack or electrical miss in
-  either variant: the worst setup slack is +0.186 ns (func, slow corner),
-  and the worst hold slack +0.056 ns in func and +0.039 ns in shift and
-  capture (fast corner). Both variants gave SIGNOFF PASS, with DRC and LVS
-  clean.
-- Release 1.1's figures are those of run ``c4`` (section Release 1.1), which
-  run ``c5`` repeated on the same databases.
-  The tables of the other sections (supply currents, clock arrivals, the
-  ideal-clock error) were not measured again on it; the ECO changed no
-  port, tap, budget or clock tree root, and its power rose by 0.3 mW.
+- The figures are those of run ``c7`` (``runs/closure_c7.rst``). Its
+  sign-off found no slack or electrical miss in either variant: the worst
+  setup slack is +0.378 ns (func, slow corner), and the worst hold slack
+  +0.085 ns in func and +0.070 ns in shift and capture (fast corner). Both
+  variants gave SIGNOFF PASS, with DRC and LVS clean.
+- The clock arrivals of the test modes, the ideal-clock error, the derate
+  cost and the spread between the earliest and the latest clock to output
+  (section Timing views) were measured on run ``c3`` and not again.
 - The ideal-clock error and the cost of the derate were measured on one
   port, ``up_rx_data[0]``, with the views in a wrapper and the block with
   the sign-off's parasitics, not on every port.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
-- Inside the block, seven nets into SRAM address inputs break the antenna
-  ratio of 200 once the SRAMs' own part behind the pin is counted (201.5 to
-  235.1, runs c3 and c4, ``runs/antenna_strict.rst``); the sign-off's check
-  leaves that part out. Not repaired in either release.
+- Inside the block, two nets into SRAM address inputs break the antenna
+  ratio of 200 once the SRAMs' own part behind the pin is counted (206.8 and
+  233.1, run c7, ``runs/antenna_strict.rst``); the sign-off's check leaves
+  that part out. Not repaired.
 - The port check compares the views at an output load of 1 fF. The slope of
   the func views' load tables is the tool's and was not compared with the
   block's own timing. The shift views' tables were measured at each load.

@@ -280,6 +280,26 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna, 0 of 1,916 macro pins over (``pins.sh``); DRC and LVS not run
      - 1,251,968 (c4 and 7 diodes of 5.44 um2)
      - antenna_strict.rst, antenna_trial_footprint.txt
+   * - ``c6``
+     - release 1.2 RTL (07dd7dd, five port repairs); ``make route``, ``make eco`` and ``make gds`` of 0f18a19, sign-off of 49d6b69 (a first start of 26cc9cd stopped after the clock tree at -6.75 ns on unbounded FIFO head paths)
+     - GDS; sign-off stopped after 27 groups: crossings (3 toggles unlisted) and electrical (one net at 2.691 ns slew) failed, scan group 1 at 27.11% and chains 13.9% apart
+     - +0.204 (func); +0.414 in shift
+     - 0
+     - +0.051 (func, fast)
+     - 0
+     - 0 router, 0 antenna, LVS clean; DRC not finished
+     - 1,308,587
+     - closure_c7.rst
+   * - ``c7``
+     - b63d625, scan groups rebalanced; ``make signoff`` from a clean checkout, moved to 303fd28 (ECO slew repair, crossing list) during the clock tree
+     - GDS, whole sign-off in both variants, own checks, hand-off
+     - +0.378 (func); +0.574 in shift and capture
+     - 0
+     - +0.070 (shift, fast)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in closure_c7.rst
+     - 1,305,780
+     - closure_c7.rst, layout_c7.png, ir/c7_*.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

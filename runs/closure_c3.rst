@@ -80,8 +80,8 @@ on ``test=workload`` and 52.4 mW on ``test=shift_random`` (typical corner).
      - passed (0 violations), passed
 
 The worst paths of each mode are in ``runs/worst_paths.rst``. The layout of
-the final database is in ``layout_c3.png`` (3,000 pixels wide; the README
-shows ``layout_routed.png``), and the global-route usage over capacity per
+the final database is in ``layout_c3.png`` (3,000 pixels wide) and
+``layout_routed.png`` (800 pixels wide), and the global-route usage over capacity per
 gcell in ``congestion_c3_max.png``, ``congestion_c3_metal2.png`` and
 ``congestion_c3_metal4.png`` (``make picture``, ``make congestion``).
 
