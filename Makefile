@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= c7
+FLOW_VARIANT ?= c8
 NUM_CORES ?= 8
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

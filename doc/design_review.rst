@@ -353,3 +353,29 @@ In run c6 they left group 1 with 27.11% of the scan flops and its chains at
 carrier 0 to group 2 (``GROUP_LOC_DL`` and ``CARRIER_GROUP`` in ``adm.v``),
 which gives groups of 24.64 to 25.66% and chains of 668 to 697 flops in run
 c7. Only the test-mode clock of those registers changes.
+
+Release 1.3 faults
+------------------
+
+Simulation of release 1.2 at the block's ports found two more faults. Each
+was mended in the RTL and has a bench check that fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 17 18
+
+   * - #
+     - failing case
+     - fix
+     - test
+     - result
+   * - H1
+     - The upstream deframer reads word 1 of a frame before the word-0 check, so a frame whose K28.5 is the second miss still presents slot 0, and ``dl_remap`` drops it into the period that this frame opened. ``loc_dl`` sends that sample after the relock.
+     - A frame that returns the deframer to hunt at word 0 presents no slot.
+     - ``test=relock`` (K28.5 left out in two hyperframes in a row, twice, every slot dropped)
+     - fails on release 1.2, passes on release 1.3
+   * - H2
+     - ``ul_remap`` reads the entries of slots 0 to 2 with a counted frame number and decides the swap at step 1. With ``UL_OFFSET`` 65, an HFN step onto a pending commit's target in Z.64.0 gives a TX frame X = 0 with slots 0 to 2 from the old table.
+     - The engine takes the next TX frame number from the upstream deframer, which has loaded Z.64.0 by then, so the swap is decided before slot 0 is read.
+     - ``test=stale`` (HFN step of one onto the target, ``UL_OFFSET`` 65)
+     - fails on release 1.2, passes on release 1.3

@@ -151,8 +151,12 @@ module adm #(
     wire [7:0]  frm_x;
     wire [7:0]  frm_hfn;
     wire [11:0] frm_bfn;
+    wire [7:0]  frm_x_next;
+    wire [7:0]  frm_hfn_next;
     wire [7:0]  utx_x;
     wire [7:0]  utx_hfn;
+    wire [7:0]  utx_next_x;
+    wire [7:0]  utx_next_hfn;
     wire [5:0]  vs_first;
     wire [5:0]  vs_last;
     wire [3:0]  dl_delay;
@@ -310,6 +314,8 @@ module adm #(
         .frm_x         (frm_x),
         .frm_hfn       (frm_hfn),
         .frm_bfn       (frm_bfn),
+        .frm_x_next    (frm_x_next),
+        .frm_hfn_next  (frm_hfn_next),
         .up_slot_valid (up_slot_valid),
         .up_slot_index (up_slot_index),
         .up_slot_x     (up_slot_x),
@@ -760,6 +766,8 @@ module adm #(
         .frm_start       (frm_start),
         .utx_x           (utx_x),
         .utx_hfn         (utx_hfn),
+        .utx_next_x      (utx_next_x),
+        .utx_next_hfn    (utx_next_hfn),
         .dn_sync         (dn_sync),
         .dn_slot_valid   (dn_slot_valid),
         .dn_slot_index   (dn_slot_index),
@@ -834,6 +842,8 @@ module adm #(
         .frm_x         (frm_x),
         .frm_hfn       (frm_hfn),
         .frm_bfn       (frm_bfn),
+        .frm_x_next    (frm_x_next),
+        .frm_hfn_next  (frm_hfn_next),
         .up_sync       (up_sync),
         .dn_sync       (dn_sync),
         .restart       (up_tx_restart),
@@ -852,6 +862,8 @@ module adm #(
         .cwd_dout      (cwd_dout),
         .utx_x         (utx_x),
         .utx_hfn       (utx_hfn),
+        .utx_next_x    (utx_next_x),
+        .utx_next_hfn  (utx_next_hfn),
         .utx_bfn       (),
         .vs_req_up     (vs_req_up),
         .vs_word_up    (vs_word_up),

@@ -8,6 +8,8 @@ module ul_remap #(
     input  wire        frm_start,
     input  wire [7:0]  utx_x,
     input  wire [7:0]  utx_hfn,
+    input  wire [7:0]  utx_next_x,
+    input  wire [7:0]  utx_next_hfn,
 
     input  wire        dn_sync,
     input  wire        dn_slot_valid,
@@ -99,7 +101,9 @@ module ul_remap #(
     wire       clearing = ~clear_done;
 
     // slot schedule: step k of a frame reads the entry of slot k + 2, steps 14 and 15
-    // read slots 0 and 1 of the next frame, and slot s meets its entry at step s
+    // read slots 0 and 1 of the next frame, and slot s meets its entry at step s.
+    // The next frame's number is taken from the deframer, which has loaded the HFN
+    // of Z.64.0 by step 2, so a swap at an HFN step is decided before slot 0 is read.
     reg        step_run;
     reg  [3:0] step;
     reg  [7:0] read_t;
@@ -109,11 +113,21 @@ module ul_remap #(
     reg        pre0_req_bank;
     reg        pre1_req_bank;
 
+    reg  [7:0] next_t;
+    reg  [7:0] next_hfn;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_t <= 8'd0;
+            next_hfn <= 8'd0;
+        end else begin
+            next_t <= utx_next_x;
+            next_hfn <= utx_next_hfn;
+        end
+    end
+
     wire       run_now = (frm_start & up_sync & clear_done) | step_run;
     wire [3:0] step_now = frm_start ? 4'd0 : step;
-    wire [7:0] next_t = read_t + 8'd1;
-    wire [7:0] hfn_up = (read_hfn == 8'd149) ? 8'd0 : read_hfn + 8'd1;
-    wire [7:0] next_hfn = (read_t == 8'hFF) ? hfn_up : read_hfn;
     wire       at_check = run_now & (step_now == 4'd1);
     wire       x_wrong = utx_x != read_t;
     wire       number_wrong = x_wrong | (utx_hfn != read_hfn);

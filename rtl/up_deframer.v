@@ -11,6 +11,8 @@ module up_deframer (
     output reg [7:0]  frm_x,
     output reg [7:0]  frm_hfn,
     output reg [11:0] frm_bfn,
+    output     [7:0]  frm_x_next,
+    output     [7:0]  frm_hfn_next,
     output reg        up_slot_valid,
     output reg [3:0]  up_slot_index,
     output reg [7:0]  up_slot_x,
@@ -125,6 +127,8 @@ module up_deframer (
     // frame numbering
     assign x_next = frm_x + 8'd1;
     assign hfn_next = (hfn_q == 8'd149) ? 8'd0 : hfn_q + 8'd1;
+    assign frm_x_next = x_next;
+    assign frm_hfn_next = (x_next == 8'd0) ? hfn_next : hfn_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,7 +206,9 @@ module up_deframer (
             word_q <= 32'd0;
             prev_q <= 32'd0;
         end else begin
-            tag1_valid_q <= frame_read_q & frame_sync_q & ~port_reset;
+            // word 1 is read before the word-0 check, so a frame that loses sync
+            // here must not present slot 0
+            tag1_valid_q <= frame_read_q & frame_sync_q & ~port_reset & ~lose;
             tag1_index_q <= cf_q[3:0];
             tag1_x_q <= frm_x;
             tag2_valid_q <= tag1_valid_q;

@@ -5,6 +5,8 @@ module up_framer (
     input      [7:0]  frm_x,
     input      [7:0]  frm_hfn,
     input      [11:0] frm_bfn,
+    input      [7:0]  frm_x_next,
+    input      [7:0]  frm_hfn_next,
     input             up_sync,
     input             dn_sync,
     input             restart,
@@ -24,6 +26,8 @@ module up_framer (
     output     [7:0]  utx_x,
     output     [7:0]  utx_hfn,
     output     [11:0] utx_bfn,
+    output     [7:0]  utx_next_x,
+    output     [7:0]  utx_next_hfn,
     output            vs_req_up,
     input      [15:0] vs_word_up,
     input             ul_slot_valid,
@@ -44,6 +48,15 @@ module up_framer (
     assign utx_x = x_diff[7:0];
     assign utx_hfn = borrow ? hfn_prev : frm_hfn;
     assign utx_bfn = (borrow && (frm_hfn == 8'd0)) ? frm_bfn - 12'd1 : frm_bfn;
+
+    // number of the next TX frame, as the deframer will give it
+    wire [8:0]  next_diff;
+    wire [7:0]  next_hfn_prev;
+
+    assign next_diff = {1'b0, frm_x_next} - {1'b0, ul_offset};
+    assign next_hfn_prev = (frm_hfn_next == 8'd0) ? 8'd149 : frm_hfn_next - 8'd1;
+    assign utx_next_x = next_diff[7:0];
+    assign utx_next_hfn = next_diff[8] ? next_hfn_prev : frm_hfn_next;
 
     // frame start
     reg         run_q;

@@ -415,6 +415,11 @@ package adm_model_pkg;
     // one entry for each coming hyperframe start, 1 to send it without K28.5
     bit up_k_plan[$];
     bit dn_k_plan[$];
+    // frames sent with the second of two missing K28.5 words in a row, and
+    // their slots as loc_dl samples
+    bit up_k_missed;
+    bit up_lost_u[int];
+    int up_lost_slot[bit [31:0]];
     int snd_vs_first;
     int snd_vs_last;
 
@@ -444,6 +449,7 @@ package adm_model_pkg;
     adm_table dl_swap_t[$];
     int ul_swap_u[$];
     adm_table ul_swap_t[$];
+    int ul_target_t;
     int commit_u;
     int busy_end_u;
     int last_target;
@@ -615,6 +621,7 @@ package adm_model_pkg;
       commit_u = -1;
       busy_end_u = -NEVER;
       last_target = 0;
+      ul_target_t = -NEVER;
       fwd_free_u = -NEVER;
       ack_drop_ok = 0;
       ack_dropped = 0;
@@ -632,6 +639,7 @@ package adm_model_pkg;
       drain_late_ok = 0;
       drain_late_seen = 0;
       ldl_follow = 0;
+      up_k_missed = 0;
       ldl_cut = null;
       ldl_hold_from = 0;
       ldl_cut_seen = 0;
@@ -719,6 +727,12 @@ package adm_model_pkg;
       return md(h, 150);
     endfunction
 
+    // HFN of upstream TX frame t, built in core frame cfr: the count of that core
+    // frame, one less when UL_OFFSET reaches back into the hyperframe before
+    function int ul_hfn(int t, int cfr);
+      return md(up_hfn(cfr) - (fdiv(t, 256) != fdiv(cfr, 256) ? 1 : 0), 150);
+    endfunction
+
     function bit hfn_step_frame(int u);
       foreach (hfn_step_u[i]) if (u == hfn_step_u[i] + 64) return 1;
       return 0;
@@ -750,15 +764,16 @@ package adm_model_pkg;
       return md(dn_b0 + fdiv(fdiv(v, 256), 150), 4096);
     endfunction
 
-    // canonical index from HFN and X, closest to a reference index
-    function int abs_of(int hfn, int x, int ref_u);
+    // canonical index from HFN and X, closest to a reference index; off is the
+    // UL_OFFSET under which an upstream TX frame was numbered
+    function int abs_of(int hfn, int x, int ref_u, int off = 0);
       int base;
       int best;
       int cand;
       base = fdiv(ref_u, 256);
       best = NEVER;
       for (int h = base - 80; h <= base + 80; h++) begin
-        if (up_hfn(h * 256 + x) != hfn) continue;
+        if (ul_hfn(h * 256 + x, h * 256 + x + off) != hfn) continue;
         cand = h * 256 + x;
         if (best == NEVER || (cand > ref_u ? cand - ref_u : ref_u - cand) < (best > ref_u ? best - ref_u : ref_u - best))
           best = cand;
@@ -970,6 +985,7 @@ package adm_model_pkg;
       ul_swap_t.push_back(tz);
       commit_u = -1;
       busy_end_u = -NEVER;
+      ul_target_t = -NEVER;
       fwd_free_u = -NEVER;
       fwd_q.delete();
       dmap_ok = 0;
@@ -1229,6 +1245,13 @@ package adm_model_pkg;
           up_fk[0] = 4'b0000;
         end
       up_cw[u] = cw;
+      if (x_of(u) == 0) begin
+        if (up_fk[0] == 4'b0000 && up_k_missed) begin
+          up_lost_u[u] = 1;
+          for (int s = 0; s < 16; s++) up_lost_slot[slot_sample(up_slot(u, s))] = u * 16 + s;
+        end
+        up_k_missed = up_fk[0] == 4'b0000;
+      end
       for (int s = 0; s < 16; s++) st[479 - 30 * s -: 30] = up_slot(u, s);
       up_fw[0] = cw;
       for (int j = 1; j < 16; j++) begin
@@ -1473,18 +1496,25 @@ package adm_model_pkg;
       end else if (k == K_W1C) cflags[a - R_CARRIER_FLAGS] = cflags[a - R_CARRIER_FLAGS] & ~v[3:0];
     endfunction
 
+    // both swaps are found by the target HFN, which an HFN step can skip or bring
+    // early, so the steps must be planned before the commit
     function void do_commit(int u);
       int u_swap;
+      int t_swap;
       int off;
+      last_target = md(up_hfn(u) + 1, 150);
+      off = reg_at(R_UL_OFFSET, u + 1);
       u_swap = (fdiv(u, 256) + 1) * 256;
-      last_target = up_hfn(u_swap);
+      for (int i = 0; i < 151 && up_hfn(u_swap) != last_target; i++) u_swap += 256;
+      t_swap = (fdiv(u - off, 256) + 1) * 256;
+      for (int i = 0; i < 151 && ul_hfn(t_swap, t_swap + off) != last_target; i++) t_swap += 256;
       dl_swap_u.push_back(u_swap);
       dl_swap_t.push_back(dl_shadow.copy());
-      ul_swap_u.push_back(u_swap);
+      ul_swap_u.push_back(t_swap);
       ul_swap_t.push_back(ul_shadow.copy());
-      off = reg_at(R_UL_OFFSET, u_swap);
+      ul_target_t = t_swap;
       commit_u = u;
-      busy_end_u = u_swap + off + 16;
+      busy_end_u = (u_swap > t_swap + off ? u_swap : t_swap + off) + 16;
       note($sformatf("commit accepted in HFN %0d X %0d, target HFN %0d", hfn_of(u), x_of(u), last_target));
     endfunction
 
@@ -1727,7 +1757,9 @@ package adm_model_pkg;
           dlr_ss[b][a] = s;
           if (tp_count && u >= tp_u0 && u < tp_u1) tp_fwd_req[u] = tp_fwd_req[u] | (16'h1 << s);
         end
-        if (ent[14]) drop(u, s, ent[6:2]);
+        // the port hunts from word 0 of the second missing K28.5, so that frame
+        // still opens its period but drops nothing
+        if (ent[14] && !up_lost_u.exists(u)) drop(u, s, ent[6:2]);
       end
       dl_exps[u] = e;
       if (f == 15 && fill_ok) drain_finish();
@@ -2037,8 +2069,8 @@ package adm_model_pkg;
       bit [11:0] bf;
       x = x_of(t);
       ns = x % 64;
-      hb = up_hfn(t);
-      bf = up_bfn_held(cfr) - (fdiv(fdiv(cfr, 256), 150) - fdiv(fdiv(t, 256), 150));
+      hb = ul_hfn(t, cfr);
+      bf = up_bfn_held(cfr) - (fdiv(t, 256) != fdiv(cfr, 256) && up_hfn(cfr) == 0 ? 1 : 0);
       cl = 0;
       vend = 0;
       v = 0;
@@ -2126,7 +2158,7 @@ package adm_model_pkg;
           ulm_pend.push_back(fr);
           return;
         end
-        ulm_u = abs_of(fr.w[0][31:24], 64, up_u);
+        ulm_u = abs_of(fr.w[0][31:24], 64, up_u, reg_at(R_UL_OFFSET, up_u));
         if (ulm_u == NEVER) begin
           fail($sformatf("upstream TX HFN %0d is not a current one", fr.w[0][31:24]));
           ulm_state = 0;
@@ -2232,7 +2264,10 @@ package adm_model_pkg;
         if (tp_count && t >= tp_t0 && t < tp_t1) begin
           tp_bad++;
           if (!silent && tp_bad <= 8) note($sformatf("upstream TX HFN %0d X %0d slot %0d %08h, expected %08h", hfn_of(t), x_of(t), s, got, e.slot[s]));
-        end else if (!silent)
+        end else if (!silent && t == ul_target_t)
+          fail($sformatf("upstream TX X 0 of target HFN %0d slot %0d %08h, expected %08h: the frame that carries the target HFN takes every slot from the new table",
+                         last_target, s, got, e.slot[s]));
+        else if (!silent)
           fail($sformatf("upstream TX HFN %0d X %0d slot %0d %08h, expected %08h", hfn_of(t), x_of(t), s, got, e.slot[s]));
       end
       return bad;
@@ -2635,7 +2670,17 @@ package adm_model_pkg;
     function void loc_dl_beat(real t, bit [31:0] data, bit [4:0] dest, bit last);
       adm_drain d;
       adm_drain n;
+      int lost;
       ldl_beats++;
+
+      // checked ahead of the quiet and hold windows of a relock
+      if (up_lost_slot.exists(data)) begin
+        lost = up_lost_slot[data];
+        fail($sformatf("loc_dl sample %08h tdest %0d is slot %0d of HFN %0d X %0d, the frame of the second missing K28.5 in a row: the upstream port hunts from its word 0, so none of its slots may be dropped",
+                       data, dest, md(lost, 16), hfn_of(fdiv(lost, 16)), x_of(fdiv(lost, 16))));
+        return;
+      end
+
       if (ldl_follow && ldl_cut != null && !eng_on && eng_wait && eng_cand.size() > 0 &&
           t > ldl_hold_from && t > up_time(eng_cand[0] - 256) - 2000.0) begin
         ldl_hold_t.push_back(t);

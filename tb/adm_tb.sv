@@ -1207,6 +1207,26 @@ class adm_env;
     return p;
   endfunction
 
+  // a UL_OFFSET write in sync renumbers the upstream TX frames, whose monitor
+  // starts over once the frames after the jump are labelled
+  task automatic ul_offset_write(int offset);
+    adm_packet p;
+    p = m.pkt_write_reg(0, R_UL_OFFSET, '{offset[15:0]});
+    m.ack_drop_ok = 1;
+    m.send_up(p);
+    wait_sender_idle();
+    wait_frames(2);
+    m.quiet_ul = 1;
+    m.ul_mon_reset();
+    wait_frames(4);
+    m.ack_settle();
+    m.ack_drop_ok = 0;
+    m.quiet_ul = 0;
+    m.ul_mon_reset();
+    m.ulf_delay_ref = -1;
+    while (!m.ulm_lab) @(posedge vif.clk_up);
+  endtask
+
   task automatic test_config();
     adm_table dl;
     adm_table ul;
@@ -1331,20 +1351,7 @@ class adm_env;
     reg_read(R_ACK_DROPS, v);
 
     // UL_OFFSET 40 renumbers the upstream TX frames
-    p = m.pkt_write_reg(0, R_UL_OFFSET, '{16'd40});
-    m.ack_drop_ok = 1;
-    m.send_up(p);
-    wait_sender_idle();
-    wait_frames(2);
-    m.quiet_ul = 1;
-    m.ul_mon_reset();
-    wait_frames(4);
-    m.ack_settle();
-    m.ack_drop_ok = 0;
-    m.quiet_ul = 0;
-    m.ul_mon_reset();
-    m.ulf_delay_ref = -1;
-    while (!m.ulm_lab) @(posedge vif.clk_up);
+    ul_offset_write(40);
     reg_read(R_UL_OFFSET, v);
 
     // commit at RX frame 20: both tables swap at one target, the uplink one 40 frames later
@@ -1653,15 +1660,19 @@ class adm_env;
   endtask
 
   // the next four hyperframe starts of one port as missing, present, missing,
-  // missing: the present one clears the miss, the second of two in a row loses sync
-  task automatic k_loss(bit up);
+  // missing, or only the last two: the present one clears the miss, the second
+  // of two in a row loses sync
+  task automatic k_loss(bit up, bit clear_first = 1);
     int k;
     real tl;
     real tr;
+    bit plan[$];
+    if (clear_first) plan = '{1, 0, 1, 1};
+    else plan = '{1, 1};
     if (up) begin
       while (m.x_of(m.up_u) < 16 || m.x_of(m.up_u) > 200) @(posedge vif.clk_up);
-      k = m.up_next_k($realtime) + 3 * 256;
-      m.up_k_plan = '{1, 0, 1, 1};
+      k = m.up_next_k($realtime) + (plan.size() - 1) * 256;
+      m.up_k_plan = plan;
       wait_until_u(k);
       tl = m.up_time(k) + 100.0;
       #(tl - $realtime);
@@ -1685,15 +1696,16 @@ class adm_env;
       m.dl_mon_reset();
     end else begin
       while (m.x_of(m.dn_v) < 16 || m.x_of(m.dn_v) > 200) @(posedge vif.clk_dn);
-      k = m.dn_next_k($realtime) + 3 * 256;
-      m.dn_k_plan = '{1, 0, 1, 1};
+      k = m.dn_next_k($realtime) + (plan.size() - 1) * 256;
+      m.dn_k_plan = plan;
       while (m.dn_v < k) @(posedge vif.clk_dn);
       tl = m.dn_time(k) + 100.0;
       #(tl - $realtime);
       m.dn_loss(tl);
       m.dn_restart(tl, tl);
     end
-    m.note($sformatf("%s K28.5 missing at three of four hyperframe starts", up ? "upstream" : "downstream"));
+    if (clear_first) m.note($sformatf("%s K28.5 missing at three of four hyperframe starts", up ? "upstream" : "downstream"));
+    else m.note($sformatf("%s K28.5 missing at two hyperframe starts in a row", up ? "upstream" : "downstream"));
   endtask
 
   task automatic test_relock();
@@ -1707,7 +1719,7 @@ class adm_env;
     real d0;
     bit [15:0] d[$];
     bit [15:0] v;
-    vif.t_limit = 3.6e6;
+    vif.t_limit = 4.5e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(4);
     d = '{16'b1111_0110_1011_1010, 16'hFFFF, 16'h0, 16'h0, 16'b1110_1001_0111_1010, 16'hFFFF, 16'h0, 16'h8000};
@@ -1771,6 +1783,23 @@ class adm_env;
     wait_dn_sync();
     wait_frames(40);
     m.note($sformatf("upstream RX to TX %0.2f word cycles, uplink forwarding %0.3f ns", m.ul_delay_ref, m.ulf_delay_ref));
+
+    // every slot dropped to carrier (s + f) mod 4, which fills each share, and two
+    // K28.5 words missing in a row, twice: the frame of the second miss drops
+    // nothing, and the period that it opened drains empty after the relock
+    dl = new;
+    for (int i = 0; i < 256; i++) dl.e[i] = dl_entry(0, 1, 0, 0, (i / 16 + i % 16) % 4);
+    wait_not_busy();
+    load_tables(dl, ul);
+    commit(target);
+    u_sw = m.dl_swap_u[$];
+    wait_until_u(u_sw + 40);
+    m.ldl_follow = 1;
+    for (int r = 0; r < 2; r++) begin
+      k_loss(1, 0);
+      wait_engine();
+      wait_frames(40);
+    end
   endtask
 
   task automatic test_carriers();
@@ -1932,11 +1961,12 @@ class adm_env;
   task automatic test_stale();
     adm_table dl;
     adm_table ul;
+    adm_ack_exp e;
     int target;
     int u_sw;
     int n0;
     int h;
-    vif.t_limit = 1.2e6;
+    vif.t_limit = 1.7e6;
     power_on($urandom_range(149), 226, $urandom_range(149), 236);
     bring_up(4);
 
@@ -1991,6 +2021,34 @@ class adm_env;
     if (m.up_u < m.up_bfn_step_u + 2 * 256) m.fail("the run ends before the BFN step has reached both TX ports");
     if (m.up_u < h + 512 + 160 || m.ul_frames_checked - n0 < 3 * 256)
       m.fail("the run ends before the uplink frames after both HFN steps are checked");
+
+    // active uplink table all 0, then UL_OFFSET 65, which makes the TX frame after
+    // a loaded HFN the X = 0 of that HFN
+    ul = new;
+    load_tables(dl, ul);
+    commit(target);
+    wait_not_busy();
+    ul_offset_write(65);
+
+    // every shadow entry from a downstream slot
+    ul = ul_full(1, 0, 1, 13, 4);
+    load_tables(dl, ul);
+    wait_sender_idle();
+
+    // the commit completes at X 18 and the same hyperframe's Z.64.0 steps the HFN by one
+    // onto the target, which the downlink then skips, so the tables stay busy to the end
+    wait_x(15);
+    h = fdiv(m.up_u, 256) * 256;
+    m.hfn_step_u.push_back(h);
+    m.hfn_step_d.push_back(1);
+    xfer(m.pkt_nop(0, 1), e);
+    if (m.x_of(m.commit_u) != 18) m.fail($sformatf("bench: commit completed in X %0d", m.x_of(m.commit_u)));
+    u_sw = m.ul_swap_u[$];
+    if (u_sw != h) m.fail("bench: the uplink swap is not at the TX frame after the HFN load");
+    n0 = m.ul_frames_checked;
+    wait_until_u(u_sw + 65 + 24);
+    if (m.ulm_u < u_sw + 16 || m.ul_frames_checked - n0 < 16)
+      m.fail("the run ends before the uplink frames after the swap are checked");
   endtask
 
   // slips

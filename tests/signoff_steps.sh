@@ -3,7 +3,7 @@
 # then the project's own checks on the final database; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
-variant_name=${FLOW_VARIANT:-c7}
+variant_name=${FLOW_VARIANT:-c8}
 results=build/flow/results/ihp-sg13g2/adm/$variant_name
 jobs=${SIGNOFF_JOBS:-7}
 final=$results/6_final.odb
