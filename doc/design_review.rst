@@ -371,7 +371,7 @@ was mended in the RTL and has a bench check that fails on release 1.2's RTL.
      - result
    * - H1
      - The upstream deframer reads word 1 of a frame before the word-0 check, so a frame whose K28.5 is the second miss still presents slot 0, and ``dl_remap`` drops it into the period that this frame opened. ``loc_dl`` sends that sample after the relock.
-     - A frame that returns the deframer to hunt at word 0 presents no slot.
+     - A frame that returns the deframer to hunt at word 0 presents no slot. The downstream deframer reads word 1 only two cycles after word 0, once its check is done, so it never presented such a slot.
      - ``test=relock`` (K28.5 left out in two hyperframes in a row, twice, every slot dropped)
      - fails on release 1.2, passes on release 1.3
    * - H2

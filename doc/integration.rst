@@ -8,41 +8,39 @@ functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
 Every measured figure here names the run that made it. The sections after
-this one give release 1.2, from run ``c7`` (the committed flow with its ECO
+this one give release 1.3, from run ``c8`` (the committed flow with its ECO
 stage) and the sign-off of that run in both variants, unless they name
 another run. The views are made again from the final database by ``make
 handoff``.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 mends five faults at the block's ports (design review, section
-Release 1.2 faults) and holds release 1.1's ``FIFO_SLIPS`` register in its
-RTL. The block is laid out anew from RTL, so every view changes. What a chip
-team has to read again, and what stays:
+Release 1.3 mends two faults at the block's ports (design review, section
+Release 1.3 faults). The block is laid out anew from RTL, so every view
+changes. What a chip team has to read again, and what stays:
 
 - Outline, keep-out, pins and supply taps are those of the earlier releases,
   since the floorplan states them (sections below). The abstract reads back
-  against them.
-- ``DL_DELAY`` is taken when the downstream TX framer starts. A value written
-  in sync applies after the next upstream relock (section Configuration).
+  against them, and its 273 pins are those of release 1.2.
+- No register, port or programming step changes. A frame whose K28.5 is the
+  second miss in a row contributes no slot, and the uplink swap at an HFN
+  step onto a commit's target takes the whole TX frame X = 0 (specification,
+  sections Hyperframe synchronization and Table commit, swap and catch-up).
 - The netlist, GDS, Liberty views, parasitics and port constraints are made
-  from run ``c7``'s database, with the figures of the sections below.
-- The chain definitions: ``loc_dl`` shifts on ``shift_clk0`` and carrier 0 on
-  ``shift_clk2``, and the chains are 668 to 697 flops in groups of 24.64 to
-  25.66% (section Scan).
-- The IR maps and supply currents are at the slow corner (1.08 V, 125 C),
-  which the requirements name for every target.
+  from run ``c8``'s database, with the figures of the sections below.
+- The chain definitions: the chains are 668 to 701 flops in groups of 24.60
+  to 25.77% (section Scan).
 
 Outline and keep-out
 --------------------
 
 The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
-``c7`` database. The origin is the southwest corner and the block is placed
+``c8`` database. The origin is the southwest corner and the block is placed
 unrotated.
 
 The keep-out at the northeast corner is a quarter of the width by a third of
-the height, snapped to the site and row grid: in run ``c7`` it runs from
+the height, snapped to the site and row grid: in run ``c8`` it runs from
 (1,798.08, 1,141.56) to the northeast corner, 599.52 by 570.78 um. The block
 has no cells, routing or supply shapes there on any layer, and the abstract
 has no obstruction there. It is reserved for the chip's jitter-cleaning PLL,
@@ -58,7 +56,7 @@ Pins
 Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
 pins are spread over the middle of their stretch of edge.
 
-.. list-table:: Signal pins of run c7
+.. list-table:: Signal pins of run c8
    :header-rows: 1
 
    * - edge
@@ -109,10 +107,10 @@ three on the north edge west of the keep-out and two on the south edge. Each
 via array on every tap. The block has no other supply pin and no ring.
 
 The currents are those of the static IR analysis of the sign-off of run
-``c7``: the func variant runs ``test=workload`` (91.6 mW) and the shift
-variant ``test=shift_random`` (44.1 mW), at the slow corner (1.08 V, 125 C).
+``c8``: the func variant runs ``test=workload`` (92.6 mW) and the shift
+variant ``test=shift_random`` (44.4 mW), at the slow corner (1.08 V, 125 C).
 
-.. list-table:: Supply taps and their currents, run c7
+.. list-table:: Supply taps and their currents, run c8
    :header-rows: 1
 
    * - rail
@@ -123,33 +121,33 @@ variant ``test=shift_random`` (44.1 mW), at the slow corner (1.08 V, 125 C).
    * - ``VDD``
      - south
      - 526.6 to 562.6
-     - 21.3
-     - 9.2
+     - 21.6
+     - 9.3
    * - ``VDD``
      - south
      - 1,726.6 to 1,762.6
      - 23.4
-     - 10.9
+     - 10.8
    * - ``VDD``
      - north
      - 226.6 to 262.6
-     - 12.9
-     - 6.4
+     - 13.1
+     - 6.5
    * - ``VDD``
      - north
      - 826.6 to 862.6
-     - 13.5
+     - 13.8
      - 6.9
    * - ``VDD``
      - north
      - 1,426.6 to 1,462.6
-     - 13.7
+     - 13.9
      - 7.5
    * - ``VSS``
      - south
      - 576.6 to 612.6
-     - 20.7
-     - 9.0
+     - 20.9
+     - 9.2
    * - ``VSS``
      - south
      - 1,776.6 to 1,812.6
@@ -158,17 +156,17 @@ variant ``test=shift_random`` (44.1 mW), at the slow corner (1.08 V, 125 C).
    * - ``VSS``
      - north
      - 276.6 to 312.6
-     - 14.4
-     - 7.1
+     - 14.6
+     - 7.2
    * - ``VSS``
      - north
      - 876.6 to 912.6
-     - 14.0
-     - 7.1
+     - 14.3
+     - 7.2
    * - ``VSS``
      - north
      - 1,476.6 to 1,512.6
-     - 13.6
+     - 13.7
      - 7.3
 
 The chip's static IR budget is 2% of the supply (21.6 mV at the slow corner).
@@ -176,7 +174,7 @@ With every tap held at its nominal voltage, the block's own worst drop is the
 share of that budget that it takes, and the chip's grid and package must stay
 within the rest.
 
-.. list-table:: Worst static drop inside the block, run c7, slow corner
+.. list-table:: Worst static drop inside the block, run c8, slow corner
    :header-rows: 1
 
    * - workload
@@ -186,29 +184,29 @@ within the rest.
      - share of the 2% budget
    * - func
      - ``VDD``
-     - 9.62
-     - 0.89%
+     - 9.68
+     - 0.90%
      - 45%
    * - func
      - ``VSS``
-     - 11.37
-     - 1.05%
-     - 53%
+     - 11.08
+     - 1.03%
+     - 51%
    * - shift
      - ``VDD``
-     - 4.42
+     - 4.46
      - 0.41%
-     - 20%
+     - 21%
    * - shift
      - ``VSS``
-     - 5.11
+     - 5.05
      - 0.47%
-     - 24%
+     - 23%
 
 The specification limits the block's drop to 1.6% at the workload's power,
 so that it stays within the 2% at 1.25 times that power. The worst drop of run
-``c7`` (1.05% on ``VSS``) becomes 1.32% at 1.25 times the power, 66% of the
-budget, which leaves 0.68% (7.4 mV) for the chip's grid and package.
+``c8`` (1.03% on ``VSS``) becomes 1.28% at 1.25 times the power, 64% of the
+budget, which leaves 0.72% (7.8 mV) for the chip's grid and package.
 
 Clocks and port budgets
 -----------------------
@@ -293,7 +291,7 @@ from the port to the first register or from the last register to the port,
 clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
 ``tst_mode`` and ``tst_se`` are static in every mode.
 
-.. list-table:: Clock arrival at the reference register of each budget, run c7 (ns)
+.. list-table:: Clock arrival at the reference register of each budget, run c8 (ns)
    :header-rows: 1
 
    * - clock
@@ -301,17 +299,17 @@ clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
      - typical
      - fast
    * - ``clk_core``
-     - 1.77 to 1.96
-     - 1.15 to 1.27
-     - 0.79 to 0.88
+     - 1.86 to 2.06
+     - 1.21 to 1.35
+     - 0.85 to 0.94
    * - ``clk_up``
-     - 1.10 to 1.23
-     - 0.71 to 0.80
-     - 0.49 to 0.55
+     - 1.10 to 1.22
+     - 0.71 to 0.79
+     - 0.49 to 0.54
    * - ``clk_dn``
-     - 1.10 to 1.23
-     - 0.72 to 0.80
-     - 0.50 to 0.56
+     - 1.15 to 1.29
+     - 0.74 to 0.83
+     - 0.51 to 0.57
 
 The constraints take as reference the register whose arrival lies nearest
 the mean of the clock's registers, and each figure gives its early and late
@@ -395,10 +393,10 @@ Scan
 ----
 
 The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
-4g+3 form group g and shift on ``shift_clk{g}``. Run ``c7`` has 10,854 scan
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``c8`` has 10,870 scan
 flops and 39 lockup latches.
 
-.. list-table:: Chains of run c7
+.. list-table:: Chains of run c8
    :header-rows: 1
 
    * - group
@@ -416,7 +414,7 @@ flops and 39 lockup latches.
    * - 2
      - 8 to 11
      - ``shift_clk2``
-     - 696, 696, 696, 697
+     - 700, 700, 700, 701
    * - 3
      - 12 to 15
      - ``shift_clk3``
@@ -429,15 +427,15 @@ order, both as JSON and as a DEF ``SCANCHAINS`` section.
 
 The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
 is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
-into every chain, so a load of the longest chain of run ``c7`` takes 697
-divider cycles (27.9 us at 100 MHz). The divider state is output on
+into every chain, so a load of the longest chain of run ``c8`` takes 701
+divider cycles (28.0 us at 100 MHz). The divider state is output on
 ``tst_phase``.
 
 To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
 sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
-``tst_se`` net plus 10 ns before the next edge. In run ``c7`` that delay is
-6.34 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
-at least 16.4 ns. One divider cycle then gives each group its capture
+``tst_se`` net plus 10 ns before the next edge. In run ``c8`` that delay is
+6.67 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
+at least 16.7 ns. One divider cycle then gives each group its capture
 edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
 as before and unloads the chains while it loads the next pattern. The
 functional inputs are applied ahead of the capture edges and held through
@@ -556,8 +554,8 @@ The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
 corners, the late library for setup and the early one for hold. On the views
-of run ``c7`` all 1,802 abstract checks pass and every port agrees within
-0.4 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
+of run ``c8`` all 1,802 abstract checks pass and every port agrees within
+0.3 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
 ports), against the check's 15 ps. With the late library
 read for hold as well, as the views of run ``c2`` had to be, the slow corner
 of run ``c2`` read up to 17.6 ps too much output hold slack on 40 func ports
@@ -567,10 +565,10 @@ early slow shift view 30 ps later and must fail.
 Not checked
 -----------
 
-- The figures are those of run ``c7`` (``runs/closure_c7.rst``). Its
+- The figures are those of run ``c8`` (``runs/closure_c8.rst``). Its
   sign-off found no slack or electrical miss in either variant: the worst
-  setup slack is +0.378 ns (func, slow corner), and the worst hold slack
-  +0.085 ns in func and +0.070 ns in shift and capture (fast corner). Both
+  setup slack is +0.128 ns (func, slow corner), and the worst hold slack
+  +0.073 ns in func and +0.075 ns in shift and capture (fast corner). Both
   variants gave SIGNOFF PASS, with DRC and LVS clean.
 - The clock arrivals of the test modes, the ideal-clock error, the derate
   cost and the spread between the earliest and the latest clock to output
@@ -581,8 +579,8 @@ Not checked
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
 - Inside the block, two nets into SRAM address inputs break the antenna
-  ratio of 200 once the SRAMs' own part behind the pin is counted (206.8 and
-  233.1, run c7, ``runs/antenna_strict.rst``); the sign-off's check leaves
+  ratio of 200 once the SRAMs' own part behind the pin is counted (227.3 and
+  249.8, run c8, ``runs/antenna_strict.rst``); the sign-off's check leaves
   that part out. Not repaired.
 - The port check compares the views at an output load of 1 fF. The slope of
   the func views' load tables is the tool's and was not compared with the

@@ -300,6 +300,16 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; DRC and LVS in closure_c7.rst
      - 1,305,780
      - closure_c7.rst, layout_c7.png, ir/c7_*.png
+   * - ``c8``
+     - f4f32f9, release 1.3 (H1 and H2); ``make signoff`` from a clean checkout of that commit
+     - GDS, whole sign-off in both variants, own checks, hand-off
+     - +0.128 (func); +0.348 in shift and capture
+     - 0
+     - +0.073 (func, fast)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in closure_c8.rst
+     - 1,309,130
+     - closure_c8.rst, layout_c8.png, ir/c8_*.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.

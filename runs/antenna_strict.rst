@@ -127,3 +127,18 @@ On run c6's database three pins were over (206.6 at ``u_cwd``'s
 ``A_ADDR[4]``, 205.7 at ``u_dlr1``'s ``A_ADDR[4]``, 201.4 at ``u_cwd``'s
 ``A_DIN[10]``). ``make signoff`` runs ``pins.sh`` as a step, which stands as a
 listed miss under the ``adm:antenna`` row of ``signoff/pending``.
+
+Release 1.3
+-----------
+
+Run c8 lays out release 1.3 anew from RTL. Its sign-off passed the antenna
+group in both variants again, and ``pins.sh`` on its final database finds two
+address inputs of one SRAM over the ratio::
+
+   antenna macro pins: u_tul1.u_macro/A_ADDR[5] on net32047: 249.8 = route 179.5 + macro 70.2 (required 200)
+   antenna macro pins: u_tul1.u_macro/A_ADDR[4] on net32048: 227.3 = route 165.7 + macro 61.6 (required 200)
+   antenna macro pins: 1916 pins, 2 over the required ratio
+   antenna macro pins: 0 passed, 1 failed
+
+The step stands as the listed miss of ``make signoff`` under the
+``adm:antenna`` row of ``signoff/pending``.

@@ -11,80 +11,66 @@ and repair scripts. RTL changes need a reason from a report, a review or a
 failing test, and the design review records each (specification, section RTL
 freeze).
 
-![routed layout of run c7](runs/layout_c7.png)
+![routed layout of run c8](runs/layout_c8.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 mends five faults at the block's ports that simulation of release
-1.1 found (design review, section Release 1.2 faults):
+Release 1.3 mends two faults at the block's ports that simulation of release
+1.2 found (design review, section Release 1.3 faults). The five repairs of
+release 1.2 (G1 to G5) and release 1.1's `FIFO_SLIPS` register stay as they
+were.
 
 | fault | repair | bench check |
 |---|---|---|
-| G1: the downstream TX port half restarted inside a frame after any underflow, and a `DL_DELAY` write in sync started a frame twice or not at all | the port half starts only at a K28.5 word and drops the words ahead of it; the framer takes `DL_DELAY` when it starts, after a core reset or an upstream relock (specification, section Downstream TX start) | `test=resets`, `test=relock` |
-| G2: at one slot per cycle a forward by 15 frames was overwritten before the framer read it | the realignment address holds bit 0 of the copy's period, with 256 valid flops a bank | `test=throughput` |
-| G3: a writer's reset cleared FIFO rows that the other half still read | the FIFO rows take no reset | `test=reset_sweep` |
-| G4: a changed HFN zeroed uplink slots 0 to 3 | only a changed frame number counts as a mispredicted frame | `test=stale` |
-| G5: a drop period 0 cut by a loss of sync was continued after the relock | the first frame after a loss of upstream sync starts a new period | `test=reset_sweep` |
+| H1: a frame whose K28.5 was the second miss in a row still dropped its slot 0, which `loc_dl` sent after the relock | the upstream deframer presents no slot of a frame that returns it to hunt at word 0 | `test=relock` |
+| H2: with `UL_OFFSET` 65, an HFN step onto a pending commit's target sent slots 0 to 2 of the TX frame X = 0 from the old table | the uplink engine takes the next TX frame number from the upstream deframer, so the swap is decided before slot 0 is read | `test=stale` |
 
-A `DL_DELAY` value written in sync now applies after the next upstream relock
-(integration notes, section Configuration). Release 1.2 also holds release
-1.1's `FIFO_SLIPS` register in the RTL itself, so the block is laid out anew
-from RTL by the committed flow (runs c6 and c7) instead of by an ECO. Static
-IR drop and its power are judged at the slow corner (1.08 V, 125 C), which the
-locked limits now set for the sign-off's power tables, and the hold-cell check
-counts the cells of every stage that inserts them, the ECO stage included.
+Release 1.3 is signed off by run c8: `make signoff` from a clean checkout of
+commit f4f32f9 (build/ an empty link under `/var/cache`, the locked limits
+beside the checkout), which laid the block out anew from RTL by the committed
+flow and its ECO stage. It gave SIGNOFF PASS for `adm-func` and `adm-shift`,
+29 checks passed each, with DRC (862 rules of the kit's deck, 0 violations)
+and LVS clean and the lock compared and passed, with `--record`
+(`runs/signoff.csv`). Of the 20 steps of `make signoff` (the flow, both
+variants and the project's own checks on the final database), 19 passed and
+none failed, and the SRAM antenna probe stands as the listed miss of
+`signoff/pending`. The command took 4 hours 20 minutes
+(`runs/closure_c8.rst`). The commits after f4f32f9 change only records and
+documents.
 
-Release 1.2 is signed off on the database of run c7: `make signoff` from a
-clean checkout of commit b63d625 (build/ an empty link under `/var/cache`,
-the locked limits beside the checkout), in which the checkout was moved to
-commit 303fd28 while the flow built the clock tree, before any step read the
-files that this commit changes (the ECO stage's slew repair and the
-sign-off's crossing list). It gave SIGNOFF PASS for `adm-func` and
-`adm-shift`, 29 checks passed each, with DRC (862 rules of the kit's deck,
-0 violations) and LVS clean and the lock compared and passed, with
-`--record` (`runs/signoff.csv`). Of the 20 steps of `make signoff` (the
-flow, both variants and the project's own checks on the final database), 19
-passed and none failed, and the SRAM
-antenna probe stands as the listed miss of `signoff/pending`; the command
-took 3 hours 58 minutes (`runs/closure_c7.rst`). Run c6, the first flow of
-this RTL, was stopped at sign-off, and the three faults it found were
-fixed before run c7. The commits after 303fd28 change records and documents,
-and the wording of the antenna row of `signoff/pending`.
+The table gives each target against run c8 (sign-off in both variants and
+the project's own checks on its final database).
 
-The table gives each target against run c7 (sign-off in both variants and
-the project's own checks on its final database), unless a row names another
-run.
-
-| target | limit | measured (run c7) | state |
+| target | limit | measured (run c8) | state |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup +0.378 ns at the slow corner (4.3% of the period; `u_up_deframer.frm_x[2]` to `u_dl_remap.req1_seen0`), typical and fast corners met | met |
-| setup in shift and capture | no miss | +0.574 ns at the slow corner | met |
-| hold in func, shift and capture | no miss at any corner | +0.085 ns func, +0.070 ns shift and capture, at the fast corner | met |
+| clock | 115 MHz (8.695 ns) | func setup +0.128 ns at the slow corner (1.5% of the period; `u_dl_remap.carrier_id[1]` to `car[11].u_carrier_state.drop_count[9]`), typical and fast corners met | met |
+| setup in shift and capture | no miss | +0.348 ns at the slow corner | met |
+| hold in func, shift and capture | no miss at any corner | +0.073 ns func, +0.075 ns shift and capture, at the fast corner | met |
 | electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items) | met |
-| hold buffers | under 10% of cell area | 634 hold cells, all of the flow's stages and none of the ECO stage, 0.79% (`tests/hold_area.tcl`, which counts both) | met |
-| static IR drop at the slow corner (1.08 V, 125 C) | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 1.05% func (`VSS`, 11.4 mV, `test=workload`, 91.6 mW), 0.47% shift (`VSS`, 5.1 mV, `test=shift_random`, 44.1 mW) | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 2 address inputs over 200 (206.8 and 233.1, `tests/antenna_strict/pins.sh`) | met by sign-off; antennas open (below) |
+| hold buffers | under 10% of cell area | 609 hold cells, 607 of the flow's stages and 2 of the ECO stage, 0.76% (`tests/hold_area.tcl`) | met |
+| static IR drop at the slow corner (1.08 V, 125 C) | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 1.03% func (`VSS`, 11.1 mV, `test=workload`, 92.6 mW), 0.47% shift (`VSS`, 5.1 mV, `test=shift_random`, 44.4 mW) | met |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 2 address inputs over 200 (227.3 and 249.8) (`tests/antenna_strict/pins.sh`) | met by sign-off; antennas open (below) |
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, fixed in `flow/floorplan.tcl` | met |
-| cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 50,664 logic cells, 10,862 registers (sign-off size check), 103,847 after synthesis | met against the limit, over the estimate (specification, section Size) |
-| scan groups and chains | 23 to 27% a group, chains within 5% | 24.64 to 25.66%, chains of 668 to 697 flops (4.3% apart), 39 lockup latches | met |
-| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.4 ps (late library for setup, early library for hold); bad input caught | met |
+| cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 50,632 logic cells, 10,878 registers (sign-off size check), 103,169 after synthesis | met against the limit, over the estimate (specification, section Size) |
+| scan groups and chains | 23 to 27% a group, chains within 5% | 24.60 to 25.77%, chains of 668 to 701 flops (4.9% apart), 39 lockup latches | met |
+| hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.3 ps (late library for setup, early library for hold); bad input caught | met |
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks, bad inputs caught | met |
 | global-route overflow | 0 | 0 | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
-| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (28.8 s of simulation), 24 of 24 gate-level items | met |
+| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (30.3 s of simulation in the func variant), 24 of 24 gate-level items | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | met |
-| forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 68 epochs | met |
+| forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 80 epochs | met |
 | four-state reset | no unknown after reset | passes, bad input caught | met |
 
 Seen and left open:
 
 - Two SRAM address inputs break the kit's cumulative antenna ratio of 200 once
   the ratio that each SRAM's own wiring behind the pin takes (its abstract's
-  `ANTENNAMAXAREACAR`) is added to that of the block's route: 233.1 at
-  `u_cwu`'s `A_ADDR[5]` and 206.8 at `u_ulr1`'s `A_ADDR[6]`
-  (`tests/antenna_strict/pins.sh` on run c7's database). Sign-off's antenna
+  `ANTENNAMAXAREACAR`) is added to that of the block's route: 249.8 at
+  `u_tul1`'s `A_ADDR[5]` and 227.3 at its `A_ADDR[4]`
+  (`tests/antenna_strict/pins.sh` on run c8's database). Sign-off's antenna
   check (`check_antennas`) leaves the macro's part out and passes them, and so
   does the flow's antenna repair. `signoff/pending` lists the item with a
   `tool:` reason, and the probe stands in as a listed miss of `make signoff`
@@ -97,10 +83,7 @@ Seen and left open:
   at `up_tx`, `loc_ul_tready` and the other groups' outputs.
 - The downstream Z.64.0 of the frame that loads a changed HFN is not judged
   by the bench; the upstream one is.
-- In a TX frame with X = 0 where a changed HFN first shows and equals the
-  target of a pending commit (an HFN step with `UL_OFFSET` of 65 or more),
-  uplink slots 0 to 2 come from the old table and 3 to 15 from the new one.
-  A commit whose target an HFN step skips keeps the tables busy until the
+- A commit whose target an HFN step skips keeps the tables busy until the
   HFN comes round to it (up to 150 hyperframes).
 - A frame with a mispredicted X (after a relock or a `UL_OFFSET` write) sends
   uplink slots 0 and 1 as 0, and a `src_loc` entry there still takes the
@@ -117,15 +100,16 @@ Seen and left open:
 
 ## Earlier releases
 
-Release 1.1 (run c5) was a functional ECO on the database of release 1.0
-(run c3), which added `FIFO_SLIPS` and corrected the upstream TX restart;
-release 1.2 carries both in its RTL. Both earlier releases are rebuilt and
-signed off by `make signoff` at commit 191822d, where the README gives their
-targets. Their records stay in `runs/closure_c3.rst` and `runs/eco_slip.rst`.
-The scripts and patches of the ECO (`eco/rtl.patch`, `eco/tb.patch`,
+Release 1.2 (run c7, `runs/closure_c7.rst`) is commit 42110a3. Release 1.1
+(run c5) was a functional ECO on the database of release 1.0 (run c3), which
+added `FIFO_SLIPS` and corrected the upstream TX restart; later releases
+carry both in their RTL. Releases 1.0 and 1.1 are rebuilt and signed off by
+`make signoff` at commit 191822d, where the README gives their targets, and
+their records stay in `runs/closure_c3.rst` and `runs/eco_slip.rst`. The
+scripts and patches of that ECO (`eco/rtl.patch`, `eco/tb.patch`,
 `eco/cones.py`, `eco/slip_patch.tcl`, `eco/slip_route.tcl`,
 `eco/make_way.tcl`, `eco/design_json.py`) and its sign-off configuration
-(`signoff/adm_slip.toml`) stay in the tree outside the build and CI; they run
+(`signoff/adm_slip.toml`) stay in the tree outside the build and CI. They run
 at that commit, since the patches no longer apply to `rtl/`.
 
 ## Using the repository
