@@ -140,5 +140,16 @@ address inputs of one SRAM over the ratio::
    antenna macro pins: 1916 pins, 2 over the required ratio
    antenna macro pins: 0 passed, 1 failed
 
-The step stands as the listed miss of ``make signoff`` under the
+``run.sh`` on the GDS of run c8 (26 minutes, after the run) finds the same
+two inputs, two gate polygons each, at ratios that agree with ``pins.sh``
+within 0.4::
+
+   antenna strict: gate at (1362.795, 1164.090) um, first over at Ant.b_Metal3, cumulative ratio 250.1 (limit 200)
+   antenna strict: gate at (1362.795, 1165.690) um, first over at Ant.b_Metal3, cumulative ratio 250.1 (limit 200)
+   antenna strict: gate at (1362.795, 1170.350) um, first over at Ant.b_Metal3, cumulative ratio 227.7 (limit 200)
+   antenna strict: gate at (1362.795, 1168.325) um, first over at Ant.b_Metal3, cumulative ratio 227.7 (limit 200)
+   antenna strict: 4 gate polygons over 200
+   antenna strict: 0 passed, 1 failed
+
+The ``pins.sh`` step stands as the listed miss of ``make signoff`` under the
 ``adm:antenna`` row of ``signoff/pending``.

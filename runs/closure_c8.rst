@@ -105,7 +105,8 @@ the hand-off views and their read-back (1,802 abstract checks, ports within
 cycles over 80 epochs), scan shift (16 of 16 chains) and scan load, capture
 and unload (103 of 103 checks) on the final netlist, chains and groups, and
 the hold cells. The SRAM antenna probe failed as listed
-(``antenna_strict.rst``)::
+(``antenna_strict.rst``, where the kit's deck with the stricter diode rule
+finds the same two inputs on run c8's GDS)::
 
    antenna macro pins: u_tul1.u_macro/A_ADDR[5] on net32047: 249.8 = route 179.5 + macro 70.2 (required 200)
    antenna macro pins: u_tul1.u_macro/A_ADDR[4] on net32048: 227.3 = route 165.7 + macro 61.6 (required 200)
