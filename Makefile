@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= c8
+FLOW_VARIANT ?= c9
 NUM_CORES ?= 8
 
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -8,7 +8,7 @@ results = build/flow/results/ihp-sg13g2/adm/$(FLOW_VARIANT)
 placed = $(results)/3_place.odb
 
 .PHONY: synth floorplan place cts grt route eco final gds check_floorplan check_scan check_placed picture congestion check_handoff \
-	check_reset check_latency check_scan_shift check_scan_capture check_hold early bench ci signoff handoff
+	check_reset check_latency check_scan_shift check_scan_capture check_hold check_diodes early bench ci signoff handoff
 
 # flow stages, each saving its database under build/flow
 synth floorplan place cts grt route:
@@ -65,6 +65,11 @@ check_scan_capture:
 
 check_hold:
 	HOLD_DB=$(results)/5_route.odb openroad -no_init -exit tests/hold_area.tcl
+
+# antenna diodes beside the SRAM pins, on the final database
+check_diodes:
+	openroad -no_init -exit -db $(results)/6_final.odb tests/macro_diodes.tcl
+	bash tests/macro_diodes_bad_input.sh $(results)/6_final.odb
 
 # sign-off groups that need no layout
 bench:

@@ -72,6 +72,7 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
+export POST_GLOBAL_ROUTE_TCL = $(project)/flow/grt_post.tcl
 export MAX_ROUTING_LAYER = Metal5
 
 # finishing

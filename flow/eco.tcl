@@ -521,6 +521,13 @@ if { [info exists ::env(ECO_LOCKED)] } {
 puts "eco: [llength $resized] drivers resized"
 puts "eco: $inserted cells added"
 
+# sram diodes where a repair above gave a pin a net of its own
+if { ![info exists ::env(ECO_LOCKED)] } {
+  source $project_dir/flow/macro_diodes.tcl
+  set diodes [macro_diodes eco_macro_diode]
+  puts "eco: [dict get $diodes input] diodes at SRAM inputs, [dict get $diodes load] at cells that SRAM outputs drive"
+}
+
 # legal places and fill; with ECO_LOCKED, every cell of the start keeps its
 # place (one sized up only where it fits there)
 set locked {}

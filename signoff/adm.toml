@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 variant = "func"
-flow_variant = "c8"
+flow_variant = "c9"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/adm/$flow_variant/1_2_yosys.v"

@@ -3,7 +3,7 @@
 # then the project's own checks on the final database; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
-variant_name=${FLOW_VARIANT:-c8}
+variant_name=${FLOW_VARIANT:-c9}
 results=build/flow/results/ihp-sg13g2/adm/$variant_name
 jobs=${SIGNOFF_JOBS:-7}
 final=$results/6_final.odb
@@ -49,6 +49,9 @@ run_variant() {
   cat build/signoff-$1.log
   grep -q '^SIGNOFF PASS' build/signoff-$1.log
 }
+# the GDS under the kit's antenna rule read strictly, on one core beside them
+bash tests/antenna_strict/run.sh "$results/6_final.gds" build/antenna_strict_gds > build/antenna_strict_gds.log 2>&1 &
+strict_job=$!
 run_variant func &
 func_job=$!
 sleep 60
@@ -72,7 +75,16 @@ step "" "scan capture, bad input" bash tests/scan_capture/bad_input.sh "$final"
 step "" "chains and groups" openroad -no_init -exit -db "$final" tests/check_scan.tcl
 step "" "hold-buffer area" env HOLD_DB="$final" openroad -no_init -exit tests/hold_area.tcl
 step "" "hold-buffer area, bad input" bash tests/hold_area_bad_input.sh "$final"
+step "" "diodes at the SRAM pins" openroad -no_init -exit -db "$final" tests/macro_diodes.tcl
+step "" "diodes at the SRAM pins, bad input" bash tests/macro_diodes_bad_input.sh "$final"
 step adm:antenna "antennas with the SRAMs' own ratio" bash tests/antenna_strict/pins.sh "$final" build/antenna_strict
+wait_strict() {
+  wait $strict_job
+  local status=$?
+  cat build/antenna_strict_gds.log
+  return $status
+}
+step adm:antenna "antennas on the GDS, strict deck" wait_strict
 
 for name in "${listed_steps[@]}"; do
   echo "signoff: listed miss, see signoff/pending: $name"
