@@ -519,6 +519,7 @@ package adm_model_pkg;
     bit dmap_ok;
     int dmap_k;
     int off_reg;
+    real core_t[$];
 
     // local uplink
     adm_loc_sample loc_log[$];
@@ -1072,6 +1073,15 @@ package adm_model_pkg;
       eng_wait = 1;
       eng_on = 0;
       dbg($sformatf("engine restart candidates %0d %0d", k1 + 256, k2 + 256));
+    endfunction
+
+    // a loss by missing K28.5 words leaves the hunt running, so it finds the next
+    // hyperframe start, and the first TX frame is the second hyperframe start after it
+    function void engine_relock(int k_lost);
+      eng_cand.delete();
+      eng_cand.push_back(k_lost + 768);
+      eng_wait = 1;
+      eng_on = 0;
     endfunction
 
     function void engine_start(int u);
@@ -1854,6 +1864,88 @@ package adm_model_pkg;
       off_reg = off;
       note($sformatf("DN_RX_ARRIVAL %0d, DN_RX_OFFSET %0d, downstream frame read %0s core frame it arrives in",
                      arr, off, same ? "in the" : "one after the"));
+    endfunction
+
+    // core clock edges
+    function void core_edge(real t);
+      core_t.push_back(t);
+      if (core_t.size() > 65536) void'(core_t.pop_front());
+    endfunction
+
+    function int edges_to(real t);
+      int lo;
+      int hi;
+      int mid;
+      lo = 0;
+      hi = core_t.size();
+      while (lo < hi) begin
+        mid = (lo + hi) / 2;
+        if (core_t[mid] <= t) lo = mid + 1;
+        else hi = mid;
+      end
+      return lo;
+    endfunction
+
+    // DN_RX_ARRIVAL of downstream frame v: core edges from the write of the core
+    // frame's sixteenth word to the write of v's eighth, less one, as both RX FIFOs
+    // take equally long and cycle 0 comes one edge after the words show
+    function int arrival_of(int v, real du, real dd);
+      real td;
+      int c1;
+      int n;
+      if (!dn_t0.exists(v + 1)) return -1;
+      td = dn_t0[v + 1] + dd;
+      c1 = up_at(td);
+      for (int c = c1 + 1; c >= c1 - 3; c--) begin
+        if (!up_t0.exists(c + 1)) continue;
+        n = edges_to(td) - edges_to(up_t0[c + 1] + du);
+        if (n >= 1) return n - 1;
+      end
+      return -1;
+    endfunction
+
+    // a read sent at t0 and answered at t1 names a frame completed in between or
+    // just before. An arrival in the cycle that reads the frame at cd = 0 is not
+    // recorded and leaves the value of an earlier frame.
+    function void arrival_check(int arr, real t0, real t1, string what);
+      int off;
+      int v;
+      int a;
+      bit ok;
+      bit at_read;
+      bit found;
+      bit seen[int];
+      string s;
+      off = reg_read_value(R_DN_RX_OFFSET) % 16;
+      ok = 0;
+      found = 0;
+      v = dn_at(t1) - 1;
+      for (int n = 0; n < 64 && !found; n++) begin
+        at_read = 0;
+        // either order for a core edge at the instant of a write
+        for (int e = 0; e < 4; e++) begin
+          a = arrival_of(v, e[0] ? 0.0004 : -0.0004, e[1] ? 0.0004 : -0.0004);
+          if (a < 0) continue;
+          if (a == off) at_read = 1;
+          else begin
+            seen[a] = 1;
+            if (a == arr) ok = 1;
+          end
+        end
+        found = v < dn_at(t0) - 1 && !at_read;
+        v--;
+      end
+      if (ok) return;
+      // with port clocks locked to the core clock every frame may complete in its
+      // read cycle, and the register then still holds a value from long before
+      if (!found) begin
+        note($sformatf("%s: DN_RX_ARRIVAL %0d not judged, every recent frame completes in the read cycle", what, arr));
+        return;
+      end
+      s = "";
+      foreach (seen[i]) s = {s, s == "" ? "" : " or ", $sformatf("%0d", i)};
+      fail($sformatf("%s: DN_RX_ARRIVAL reads %0d, the eighth downstream word became visible at core-frame cycle %s",
+                     what, arr, s == "" ? "unknown" : s));
     endfunction
 
     // position offset of the newest fully written downstream frame against the TX frame position

@@ -248,9 +248,12 @@ class adm_env;
     bit [15:0] arr;
     int lr;
     int off;
+    real t0;
     real t;
+    t0 = $realtime;
     reg_read(R_DN_RX_ARRIVAL, arr);
     t = $realtime;
+    m.arrival_check(arr[4:0], t0, t, "downstream sync");
     lr = int'(16.0 * vif.per_up / vif.per_core + 0.5);
     off = (arr[4:0] + 6) % lr;
     if (off > 15) off = 0;
@@ -1665,7 +1668,6 @@ class adm_env;
   task automatic k_loss(bit up, bit clear_first = 1);
     int k;
     real tl;
-    real tr;
     bit plan[$];
     if (clear_first) plan = '{1, 0, 1, 1};
     else plan = '{1, 1};
@@ -1686,8 +1688,7 @@ class adm_env;
       m.dn_loss(tl);
       // both TX FIFOs run empty before the ports send zeros
       #(8.0 * 16.0 * vif.per_up);
-      tr = $realtime;
-      m.engine_restart(tr, tr);
+      m.engine_relock(k);
       m.dn_restart(tl, m.up_time(k + 256));
       m.ul_mon_reset();
       m.ul_zero_check = 1;
@@ -1739,7 +1740,9 @@ class adm_env;
       do_reset(0, 0, 1, 300.0 + real'($urandom_range(500)));
       wait_dn_sync();
       dl_fill_check($sformatf("downstream relock %0d", r + 1));
+      t = $realtime;
       reg_read(R_DN_RX_ARRIVAL, v);
+      m.arrival_check(v[4:0], t, $realtime, $sformatf("downstream relock %0d", r + 1));
       m.note($sformatf("DN_RX_ARRIVAL %0d after the relock, DN_RX_OFFSET %0d", v[4:0], m.off_reg));
       wait_frames(40);
     end
@@ -2279,7 +2282,9 @@ class adm_env;
     wait_engine();
     wait_dn_sync();
     k0 = m.dmap_k;
+    t = $realtime;
     reg_read(R_DN_RX_ARRIVAL, v);
+    m.arrival_check(v[4:0], t, $realtime, "relock after the slips");
     m.dmap_set(v[4:0], m.off_reg, $realtime);
     if (m.dmap_k != k0) m.fail($sformatf("downstream frames read %0d frames from where the clock holds put them", m.dmap_k - k0));
     slips_read("after the upstream RX slip and the port resets");
@@ -2474,6 +2479,7 @@ module adm_tb;
 
   always @(posedge b.clk_core) begin
     b.core_cycles++;
+    m.core_edge($realtime);
     if (!b.rst_core_n) core_rst_cycles++;
     else core_rst_cycles = 0;
     if (b.mon_on) begin
