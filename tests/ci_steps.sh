@@ -45,6 +45,7 @@ step check_placed "placed design against constraints and supplies" make --no-pri
 step "" "early sign-off on the placed database" step_signoff build/ci/early.log run signoff/adm.toml --early build/flow/results/ihp-sg13g2/adm/$variant/3_place.odb
 step check_floorplan "floorplan check" make --no-print-directory check_floorplan
 step check_scan "scan check" make --no-print-directory check_scan
+step "" "SRAM diode check and script on the placed database" bash tests/macro_diodes_placed.sh build/flow/results/ihp-sg13g2/adm/$variant/3_place.odb
 step "" "scan shift simulation on the placed netlist" make --no-print-directory check_scan_shift
 step tst_se_change "scan load, capture and unload on the placed netlist" make --no-print-directory check_scan_capture
 

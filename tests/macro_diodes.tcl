@@ -1,10 +1,16 @@
 # usage: openroad -no_init -exit -db DATABASE tests/macro_diodes.tcl
 # every SRAM input pin and every cell input that an SRAM output drives has an
 # antenna diode on its net within the reach of flow/macro_diodes.tcl;
-# MACRO_DIODES_BAD=1 removes the diode nearest the first SRAM input first
+# MACRO_DIODES_BAD=1 removes the diodes of the first SRAM input first, and
+# MACRO_DIODES_ADD=1 adds the flow's diodes, unlegalized, to a placed database
 source [file join [file dirname [info script]] .. flow macro_diodes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+if { [info exists ::env(MACRO_DIODES_ADD)] } {
+  set added [macro_diodes macro_diode]
+  puts "macro diodes: [dict get $added input] added at SRAM inputs, [dict get $added load] at cells that SRAM outputs drive"
+}
 
 if { [info exists ::env(MACRO_DIODES_BAD)] } {
   foreach inst [$block getInsts] {
