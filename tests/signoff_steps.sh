@@ -75,7 +75,7 @@ step "" "scan capture, bad input" bash tests/scan_capture/bad_input.sh "$final"
 step "" "chains and groups" openroad -no_init -exit -db "$final" tests/check_scan.tcl
 step "" "hold-buffer area" env HOLD_DB="$final" openroad -no_init -exit tests/hold_area.tcl
 step "" "hold-buffer area, bad input" bash tests/hold_area_bad_input.sh "$final"
-step "" "diodes at the SRAM pins" openroad -no_init -exit -db "$final" tests/macro_diodes.tcl
+step macro_diodes "diodes at the SRAM pins" openroad -no_init -exit -db "$final" tests/macro_diodes.tcl
 step "" "diodes at the SRAM pins, bad input" bash tests/macro_diodes_bad_input.sh "$final"
 step adm:antenna "antennas with the SRAMs' own ratio" bash tests/antenna_strict/pins.sh "$final" build/antenna_strict
 wait_strict() {
