@@ -518,6 +518,35 @@ if { [info exists ::env(ECO_LOCKED)] } {
     puts "eco: fanout of [$net getName] ([llength $loads] loads) split in $groups groups"
   }
 }
+
+# A buffer or inverter that drives an SRAM input over 0.3 ns at the slow
+# corner is made an 8, because this extraction reads such pins up to 40% faster
+# than sign-off does once the net has antenna diodes (run c9: 0.386 ns against
+# 0.638 ns at u_tdl0's A_ADDR[5], a buf_1).
+if { ![info exists ::env(ECO_LOCKED)] } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { [get_property $pin is_clock] || [get_property $pin slew_max] <= 0.3 } {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        if { [regexp {^sg13g2_(buf|inv)_(1|2|4)$} [get_property $cell ref_name] -> kind]
+             && [get_full_name $cell] ni $resized } {
+          replace_cell $cell sg13g2_${kind}_8
+          lappend resized [get_full_name $cell]
+        }
+      }
+    }
+  }
+}
 puts "eco: [llength $resized] drivers resized"
 puts "eco: $inserted cells added"
 
