@@ -225,7 +225,7 @@ a carrier address at or above ``NUM_CARRIERS``, is outside the map.
      - ``DN_RX_ARRIVAL``
      - RO
      - 0
-     - [4:0] core-frame cycle at which the eighth word of the last downstream frame became visible
+     - [4:0] core-frame cycle at which the eighth word of the last downstream frame became visible; an arrival in the cycle that starts the frame's read is not recorded
    * - 0x015
      - ``SWAP_HFN``
      - RO

@@ -310,10 +310,21 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; DRC and LVS in closure_c8.rst
      - 1,309,130
      - closure_c8.rst, layout_c8.png, ir/c8_*.png
+   * - ``c9``
+     - 4ebd5b9 to 1978c4b, release 1.4 (diodes at the SRAM pins); ``make signoff`` of one checkout in three parts (closure_c9.rst)
+     - GDS, whole sign-off in both variants, own checks, hand-off
+     - +0.070 (func); +0.425 in shift and capture
+     - 0
+     - +0.027 (func, fast)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS in closure_c9.rst
+     - 1,313,867
+     - closure_c9.rst, antenna_strict.rst, layout_c9.png, ir/c9_*.png
 
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.
 
 Probes of finished databases that are not flow runs: antenna_strict.rst
 (antenna ratios at the SRAM inputs with the SRAMs' own part counted, on the
-databases and GDS of runs c3 and c4).
+databases and GDS of runs c3, c4, c7, c8 and c9). Bench runs on copies of
+the RTL with a fault planted: mutants_third.rst and mutants_fourth.rst.

@@ -153,3 +153,62 @@ within 0.4::
 
 The ``pins.sh`` step stands as the listed miss of ``make signoff`` under the
 ``adm:antenna`` row of ``signoff/pending``.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the RTL of release 1.3 and puts an antenna diode beside
+every SRAM input pin and beside every cell input that an SRAM output drives
+(``flow/macro_diodes.tcl``). An SRAM output joins its drain only at its pin on
+Metal2, so the gates that it drives are covered too. The flow adds the diodes
+after the global route's last repair (``flow/grt_post.tcl``) and again in the
+ECO stage for pins that its repairs move to a net of their own. Each diode
+starts 3 um outside the pin edge, or at the driven cell, and the legalizer
+takes it to a free site.
+
+Run c9 added 1,905 diodes at SRAM inputs and 384 at driven cells after the
+global route. Eleven SRAM inputs already had a diode of the flow's antenna
+repair within reach. The ECO stage gave 121 SRAM inputs a buffer beside the
+pin for slew, and added 121 diodes at those inputs and 2 at driven cells on
+the nets that its repairs made. ``tests/macro_diodes.tcl`` checks that each of
+the 2,300 pins has a diode on its net within 60 um::
+
+   after the global route (5_1_grt.odb)
+   macro diodes: 2300 pins, 0 without a diode, farthest diode 58.6 um from its pin
+   final database (6_final.odb)
+   macro diodes: 2300 pins, 34 without a diode, farthest diode 59.7 um from its pin
+
+Every pin of the final database has a diode on its net, the farthest 93.3 um
+away. The ECO stage legalized its new cells and its 238 larger drivers, among
+them 121 slew buffers and 121 diodes beside SRAM pins, and pushed 34 of the
+flow's diodes past 60 um, 30 of them along the pin edge of ``u_dlr0``. The row
+``macro_diodes`` of ``signoff/pending`` lists this.
+
+``pins.sh`` on the final database of run c9 finds no SRAM input over the
+ratio::
+
+   antenna macro pins: 1916 pins, 0 over the required ratio
+   antenna macro pins: 1 passed, 0 failed
+
+``run.sh`` on the GDS of run c9 (run by ``make signoff`` beside the sign-off,
+on one core, 17 minutes) finds no gate inside an SRAM over the ratio, and two
+gates of logic cells just over it::
+
+   antenna strict: gate at (1760.980, 253.850) um, first over at Ant.b_Metal4, cumulative ratio 201.1 (limit 200)
+   antenna strict: gate at (1761.865, 255.320) um, first over at Ant.b_Metal4, cumulative ratio 201.1 (limit 200)
+   antenna strict: gate at (540.820, 1280.090) um, first over at Ant.b_Metal3, cumulative ratio 200.4 (limit 200)
+   antenna strict: gate at (541.705, 1278.360) um, first over at Ant.b_Metal3, cumulative ratio 200.4 (limit 200)
+   antenna strict: 4 gate polygons over 200
+   antenna strict: 0 passed, 1 failed
+
+The first pair lies in the scan flop ``u_lul0.dout[19]`` (``sg13g2_sdfrbpq_1``),
+21 um above ``u_lul0``, the second in the clock mux cell
+``u_clk_rst.u_cmux_up1.u_cell`` (``sg13g2_mux2_2``). At those metal levels the
+gates' nets reach them before a diffusion is joined. Sign-off's antenna group
+and the flow's repair passed both nets. They are not repaired, and the
+``adm:antenna`` row of ``signoff/pending`` states them.
+
+On the GDS of the first ECO of run c9 (c9a, ``closure_c9.rst``) the same
+deck found one logic gate, the ``A`` input of a ``sg13g2_nor3_1`` at 200.3,
+first over at Metal2. The second ECO routed 2,019 nets again, so other nets
+meet the ratio, as the SRAM inputs did from release to release.

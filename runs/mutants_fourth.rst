@@ -64,8 +64,9 @@ Not run
 -------
 
 - The mutant group of sign-off was run once on an earlier state of the
-  arrival check (28 of 30, 17 of 20 in control logic). The final figures are
-  those of the sign-off of run c9.
+  arrival check (28 of 30, 17 of 20 in control logic). With the final checks
+  the sign-off of run c9 gives the same, 28 of 30 and 17 of 20, with the five
+  survivors of the second draws (``mutants_second.rst``).
 - ``test=mbist`` at seed 32 with ``+verilator+rand+reset+2`` fails on the
   bench of release 1.3 as well as on this one (``loc_dl changed while tvalid
   high and tready low``). That seed is not among the sign-off runs and the

@@ -11,54 +11,78 @@ and repair scripts. RTL changes need a reason from a report, a review or a
 failing test, and the design review records each (specification, section RTL
 freeze).
 
-![routed layout of run c8](runs/layout_c8.png)
+![routed layout of run c9](runs/layout_c9.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends two faults at the block's ports that simulation of release
-1.2 found (design review, section Release 1.3 faults). The five repairs of
-release 1.2 (G1 to G5) and release 1.1's `FIFO_SLIPS` register stay as they
-were.
+Release 1.4 keeps the RTL of release 1.3 and changes the layout and the
+bench. On release 1.3's GDS the kit's antenna rule, read with a diffusion
+counted only where the metal made so far joins it, found two address inputs
+of `u_tul1` over the ratio of 200 (250.1 and 227.7), because each SRAM's own
+wiring behind an input takes up to 70 of it and sign-off's check leaves that
+part out (`runs/antenna_strict.rst`). Every SRAM input pin and every cell
+input that an SRAM output drives now has an antenna diode beside it
+(`flow/macro_diodes.tcl`). The flow adds them after the global route's last
+repair and again in the ECO stage for pins that its repairs move to nets of
+their own. The ECO stage also makes every buffer or inverter that drives an
+SRAM input over 0.3 ns at the slow corner a size 8, since the diodes slow
+those nets more at sign-off than in the stage's own extraction.
+
+The bench now checks `DN_RX_ARRIVAL` to the exact core-frame cycle and the
+restart of the TX frames after a loss of upstream hyperframe sync to the
+hyperframe. Each check fails on a one-line fault of a deframer that every run
+of release 1.3's bench passed (`runs/mutants_fourth.rst`).
+
+Release 1.3 mended two faults at the block's ports that simulation of
+release 1.2 found (design review, section Release 1.3 faults). The five
+repairs of release 1.2 (G1 to G5) and release 1.1's `FIFO_SLIPS` register
+stay as they were.
 
 | fault | repair | bench check |
 |---|---|---|
 | H1: a frame whose K28.5 was the second miss in a row still dropped its slot 0, which `loc_dl` sent after the relock | the upstream deframer presents no slot of a frame that returns it to hunt at word 0 | `test=relock` |
 | H2: with `UL_OFFSET` 65, an HFN step onto a pending commit's target sent slots 0 to 2 of the TX frame X = 0 from the old table | the uplink engine takes the next TX frame number from the upstream deframer, so the swap is decided before slot 0 is read | `test=stale` |
 
-Release 1.3 is signed off by run c8: `make signoff` from a clean checkout of
-commit f4f32f9 (build/ an empty link under `/var/cache`, the locked limits
-beside the checkout), which laid the block out anew from RTL by the committed
-flow and its ECO stage. It gave SIGNOFF PASS for `adm-func` and `adm-shift`,
-29 checks passed each, with DRC (862 rules of the kit's deck, 0 violations)
-and LVS clean and the lock compared and passed, with `--record`
-(`runs/signoff.csv`). Of the 20 steps of `make signoff` (the flow, both
-variants and the project's own checks on the final database), 19 passed and
-none failed, and the SRAM antenna probe stands as the listed miss of
-`signoff/pending`. The command took 4 hours 20 minutes
-(`runs/closure_c8.rst`). The commits after f4f32f9 change only records and
-documents.
+Release 1.4 is signed off by run c9: `make signoff` on one clean checkout
+(build/ an empty link under `/var/cache`, the locked limits beside the
+checkout), run in three parts. The flow to the clock tree ran at commit
+4ebd5b9 and the global route, detailed route and a first ECO stage at
+c6a7662, whose sign-off failed `electrical` on 36 SRAM inputs and was
+stopped. The ECO stage and finishing ran again at commit 1978c4b, followed by
+both sign-off variants and the own checks (`SIGNOFF_FROM=signoff`). The flow
+scripts of the stages before the ECO are the same at 1978c4b, but a clean
+`make signoff` of 1978c4b in one piece was not run (`runs/closure_c9.rst`).
+It gave SIGNOFF PASS for `adm-func` and `adm-shift`, 29 checks passed each,
+with DRC (862 rules of the kit's deck, 0 violations) and LVS clean and the
+lock compared and passed, with `--record` (`runs/signoff.csv`). Of the 20
+steps after the flow (both variants and the project's own checks on the
+final database), 18 passed and none failed, and two stand as listed misses
+of `signoff/pending`: the diode distance at 34 SRAM inputs and the strict
+antenna reading of the GDS (below). The commits after 1978c4b change only
+records and documents.
 
-The table gives each target against run c8 (sign-off in both variants and
+The table gives each target against run c9 (sign-off in both variants and
 the project's own checks on its final database).
 
-| target | limit | measured (run c8) | state |
+| target | limit | measured (run c9) | state |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup +0.128 ns at the slow corner (1.5% of the period; `u_dl_remap.carrier_id[1]` to `car[11].u_carrier_state.drop_count[9]`), typical and fast corners met | met |
-| setup in shift and capture | no miss | +0.348 ns at the slow corner | met |
-| hold in func, shift and capture | no miss at any corner | +0.073 ns func, +0.075 ns shift and capture, at the fast corner | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items) | met |
+| clock | 115 MHz (8.695 ns) | func setup +0.070 ns at the slow corner (0.8% of the period; `u_cfg.u_regs.ul_offset_q[3]` to `u_tul1.u_macro/A_MEN`), typical and fast corners met | met |
+| setup in shift and capture | no miss | +0.425 ns at the slow corner | met |
+| hold in func, shift and capture | no miss at any corner | +0.027 ns func (`u_ulr0.bist_din_q` to `u_ulr0.u_macro/A_BIST_DIN[26]`), +0.076 ns shift and capture, at the fast corner | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items); worst SRAM input 0.486 ns against 0.595 ns | met |
 | hold buffers | under 10% of cell area | 609 hold cells, 607 of the flow's stages and 2 of the ECO stage, 0.76% (`tests/hold_area.tcl`) | met |
-| static IR drop at the slow corner (1.08 V, 125 C) | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 1.03% func (`VSS`, 11.1 mV, `test=workload`, 92.6 mW), 0.47% shift (`VSS`, 5.1 mV, `test=shift_random`, 44.4 mW) | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; with the SRAMs' own antenna ratio added, 2 address inputs over 200 (227.3 and 249.8) (`tests/antenna_strict/pins.sh`) | met by sign-off; antennas open (below) |
+| static IR drop at the slow corner (1.08 V, 125 C) | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 1.03% func (`VSS`, 11.1 mV, `test=workload`, 92.7 mW), 0.47% shift (`VSS`, 5.1 mV, `test=shift_random`, 44.6 mW) | met |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; SRAM inputs with their own antenna ratio added 0 of 1,916 over 200 (`tests/antenna_strict/pins.sh`); the kit's antenna deck read strictly 2 logic gates at 201.1 and 200.4 (`tests/antenna_strict/run.sh`) | met by sign-off; strict antenna reading open (below) |
+| antenna diodes at the SRAMs | a diode within 60 um of every SRAM input and of every cell input that an SRAM output drives | 2,266 of 2,300 pins; 34 SRAM inputs with their diode 60 to 93.3 um away (`tests/macro_diodes.tcl`) | open (below) |
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, fixed in `flow/floorplan.tcl` | met |
-| cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 50,632 logic cells, 10,878 registers (sign-off size check), 103,169 after synthesis | met against the limit, over the estimate (specification, section Size) |
+| cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 50,632 logic cells, 10,878 registers (sign-off size check, antenna diodes not counted), 103,169 after synthesis | met against the limit, over the estimate (specification, section Size) |
 | scan groups and chains | 23 to 27% a group, chains within 5% | 24.60 to 25.77%, chains of 668 to 701 flops (4.9% apart), 39 lockup latches | met |
 | hand-off views read back (`make check_handoff`) | ports within 15 ps of the block at the slow and fast corners, LEF pins on their edges | 1,802 abstract checks; port slacks within 0.3 ps (late library for setup, early library for hold); bad input caught | met |
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks, bad inputs caught | met |
 | global-route overflow | 0 | 0 | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
-| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (30.3 s of simulation in the func variant), 24 of 24 gate-level items | met |
+| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (25.7 s of simulation in the func variant), 24 of 24 gate-level items | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | met |
 | forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 80 epochs | met |
@@ -66,16 +90,25 @@ the project's own checks on its final database).
 
 Seen and left open:
 
-- Two SRAM address inputs break the kit's cumulative antenna ratio of 200 once
-  the ratio that each SRAM's own wiring behind the pin takes (its abstract's
-  `ANTENNAMAXAREACAR`) is added to that of the block's route: 249.8 at
-  `u_tul1`'s `A_ADDR[5]` and 227.3 at its `A_ADDR[4]`
-  (`tests/antenna_strict/pins.sh` on run c8's database). Sign-off's antenna
-  check (`check_antennas`) leaves the macro's part out and passes them, and so
-  does the flow's antenna repair. `signoff/pending` lists the item with a
-  `tool:` reason, and the probe stands in as a listed miss of `make signoff`
-  (`runs/antenna_strict.rst`; the trial repair `eco/antenna_pins.tcl` is not
-  in the flow).
+- The kit's antenna rule, read with a diffusion counted only where the metal
+  made so far joins it (`tests/antenna_strict/run.sh`), finds two gates of
+  logic cells just over the ratio of 200 on run c9's GDS: 201.1 in the scan
+  flop `u_lul0.dout[19]` and 200.4 in the clock mux `u_clk_rst.u_cmux_up1`.
+  No SRAM input is over it (`tests/antenna_strict/pins.sh`, 0 of 1,916).
+  Sign-off's antenna check passes both nets. `signoff/pending` lists the item
+  with a `tool:` reason, and the step stands as a listed miss of `make
+  signoff` (`runs/antenna_strict.rst`).
+- 34 of the 1,916 SRAM input pins have their nearest diode 60 to 93.3 um
+  away, over the 60 um that `tests/macro_diodes.tcl` allows, 30 of them along
+  the pin edge of `u_dlr0` (run c9). After the global route every pin had its
+  diode within 58.6 um. The ECO stage's legalization of its buffers and
+  diodes beside the SRAM pins pushed these out. Each pin still has a diode on
+  its net, and `signoff/pending` lists the item under `macro_diodes`.
+- `test=mbist` at seed 32 with `+verilator+rand+reset+2` fails on the RTL and
+  bench of release 1.3 as on those of release 1.4: `loc_dl` changes while
+  `loc_dl_tvalid` is high and `loc_dl_tready` low (300,456 ns). The seed is
+  not among the sign-off runs, and the cause was not looked into
+  (`runs/mutants_fourth.rst`).
 - The capture run of `test=shift_random` no longer sees `dn_tx` move: with
   every clock at the shift rate the downstream TX port half runs empty and
   waits for a K28.5 word, which comes once a hyperframe. The output is
@@ -100,7 +133,8 @@ Seen and left open:
 
 ## Earlier releases
 
-Release 1.2 (run c7, `runs/closure_c7.rst`) is commit 42110a3. Release 1.1
+Release 1.3 (run c8, `runs/closure_c8.rst`) is commit 4ebd5b9, and release
+1.2 (run c7, `runs/closure_c7.rst`) is commit 42110a3. Release 1.1
 (run c5) was a functional ECO on the database of release 1.0 (run c3), which
 added `FIFO_SLIPS` and corrected the upstream TX restart; later releases
 carry both in their RTL. Releases 1.0 and 1.1 are rebuilt and signed off by
@@ -116,14 +150,15 @@ at that commit, since the patches no longer apply to `rtl/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks and the scan shift and capture simulations |
+| `make ci` | the CI test command (`.ci/run` calls it): sign-off lock, design, bench, coverage and mutants, the four-state reset and latency tests, the flow through placement, the placed-database checks, the early sign-off, the floorplan and scan checks, the SRAM diode check and script on the placed database, and the scan shift and capture simulations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database under `build/flow`; `make eco` repairs the routed database against the sign-off extraction |
 | `make signoff` | the flow from a clean checkout to GDS, both sign-off variants side by side with `--record`, then the project's own checks on the final database, and a count of the steps (hours; outside CI); `SIGNOFF_FROM=signoff` starts at the sign-off on the flow results in `build/` |
 | `make handoff`, `make check_handoff` | the hand-off views of the final database in `build/handoff` (GDS, LEF abstract, Liberty of func at the slow, typical and fast corners and of shift for the scan ports, each as a late and an early library, netlist with scan, SPEF a corner, port SDC a mode, chain definitions, IR maps), with parasitics and IR from the sign-off runs named by `HANDOFF_SIGNOFF` and `HANDOFF_SIGNOFF_SHIFT`; the check reads the views back against the final database |
 | `openroad -python -no_init eco/footprint.py BEFORE.odb AFTER.odb REPORT` | a change's footprint between two databases: cells added, removed, moved and resized, nets added and routed again, wire length a layer (`runs/eco_footprint_c4.txt`) |
+| `make check_diodes` | every SRAM input and every cell input that an SRAM output drives has an antenna diode on its net within 60 um, on the final database, and the check fails with one diode taken away (`tests/macro_diodes.tcl`) |
 | `bash tests/antenna_strict/pins.sh ODB OUT` | every macro input pin: the cumulative antenna ratio of the route (`check_antennas`) plus the macro's own from its abstract, against the required ratio (`runs/antenna_strict.rst`) |
 | `ANT_IN=ODB ANT_PINS=PINS_OUTPUT ANT_OUT=DIR openroad -no_init -exit -threads 4 eco/antenna_pins.tcl` | the trial antenna repair: a diode beside each macro pin that `pins.sh` listed, on a copy of a final database; not part of `make signoff` |
-| `bash tests/antenna_strict/run.sh GDS OUT` | the kit's antenna deck with a diode counted only where the metal made so far joins it, on a final GDS (about 14 minutes) |
+| `bash tests/antenna_strict/run.sh GDS OUT` | the kit's antenna deck with a diode counted only where the metal made so far joins it, on a final GDS (about 20 minutes; a step of `make signoff`) |
 | `bash tests/clock_trees.sh ODB SPEF_DIR OUT` | insertion delay, skew, SRAM lead and delay split of every clock tree (`runs/clock_trees.rst`) |
 | `make picture PICTURE_ODB=...`, `make congestion` | layout pictures of a database (800 and 3,000 pixels wide), and the global-route usage per gcell of `5_1_grt.odb` |
 
