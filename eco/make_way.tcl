@@ -140,6 +140,22 @@ proc reroute_nets_of { insts } {
   return $count
 }
 
+# a pin by the name a report gives it (instance/pin, with or without the
+# escapes of the database's names), or NULL
+proc find_iterm { pin } {
+  set block [ord::get_db_block]
+  set cut [string last "/" $pin]
+  set name [string range $pin 0 [expr { $cut - 1 }]]
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {"\\" ""} $name]]
+  }
+  if { $inst == "NULL" } {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin [expr { $cut + 1 }] end]]
+}
+
 # detailed_route on a routed database can stop with DRT-1231 (a pin without an
 # access point) on nets that kept their wires; those nets lose their wires,
 # keep their guides, and the route starts again. Returns the number of nets.
@@ -158,16 +174,11 @@ proc detailed_route_eco { log args } {
     close $in
     set nets {}
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set cut [string last "/" $pin]
-      set name [string range $pin 0 [expr { $cut - 1 }]]
-      set inst [$block findInst $name]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {"\\" ""} $name]]
-      }
-      if { $inst == "NULL" } {
+      set iterm [find_iterm $pin]
+      if { $iterm == "NULL" } {
         utl::error FLW 918 "eco: $pin of DRT-1231 is not in the database"
       }
-      set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+      set net [$iterm getNet]
       if { $net != "NULL" && [$net getWire] != "NULL" } {
         dict set nets $net 1
       }

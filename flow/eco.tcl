@@ -558,20 +558,58 @@ if { ![info exists ::env(ECO_LOCKED)] } {
 }
 
 # legal places and fill; with ECO_LOCKED, every cell of the start keeps its
-# place (one sized up only where it fits there)
-set locked {}
-if { [info exists ::env(ECO_LOCKED)] } {
-  foreach inst [$block getInsts] {
+# place (one sized up only where it fits there). Otherwise every antenna diode
+# keeps its place while the other cells are legalized, so that no diode is
+# pushed away from the pin it protects; a pin that a new diode of this stage
+# no longer reaches once legalized gets another one, up to three rounds.
+proc eco_legalize { start_cells } {
+  set locked {}
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if { [dict exists $masters_before $name] && [$inst getPlacementStatus] in {PLACED FIRM} } {
+    if { [$inst getPlacementStatus] ni {PLACED FIRM} } {
+      continue
+    }
+    if { $start_cells ? [dict exists $::masters_before $name]
+                     : [dict exists $::eco_diodes_placed $name] } {
       dict set locked $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  dict for {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
 }
-detailed_placement
-dict for {inst status} $locked {
-  $inst setPlacementStatus $status
+# diodes that stand at legal places: the start's, then each round's
+proc eco_diodes_legal { } {
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] == "CORE_ANTENNACELL" } {
+      dict set ::eco_diodes_placed [$inst getName] 1
+    }
+  }
+}
+if { [info exists ::env(ECO_LOCKED)] } {
+  eco_legalize 1
+} else {
+  set eco_diodes_placed {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $masters_before [$inst getName]] && [[$inst getMaster] getType] == "CORE_ANTENNACELL" } {
+      dict set eco_diodes_placed [$inst getName] 1
+    }
+  }
+  eco_legalize 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    eco_diodes_legal
+    set diodes [macro_diodes eco_macro_diode]
+    set more [expr { [dict get $diodes input] + [dict get $diodes load] }]
+    puts "eco: legalization round [expr { $round + 1 }]: $more pins whose diode is now over $::macro_diode_reach um away get another"
+    if { $more == 0 } {
+      break
+    }
+    eco_legalize 0
+  }
+  set far [llength [macro_diode_sites]]
+  puts "eco: $far of $::macro_diode_pins SRAM pins without a diode within $::macro_diode_reach um, farthest diode $::macro_diode_farthest um"
 }
 check_placement
 filler_placement $::env(FILL_CELLS)
@@ -648,6 +686,22 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   }
 }
 check_antennas
+
+# gates within 10% of the antenna ratio where check_antennas sees no diffusion
+# (flow/antenna_margin.tcl)
+if { ![info exists ::env(ECO_LOCKED)] } {
+  source $project_dir/eco/make_way.tcl
+  source $project_dir/flow/antenna_margin.tcl
+  # two rounds of repair, and a third check
+  for { set round 0 } { 1 } { incr round } {
+    set found [antenna_margin_round $::env(FILL_CELLS) $work.route.log $route_args [expr { $round < 2 }]]
+    if { $found == 0 || $round == 2 } {
+      break
+    }
+  }
+  puts "eco: antenna margin: $found gates left over $::antenna_margin_ratio"
+  check_antennas
+}
 
 if { [info exists ::env(ECO_LOCKED)] } {
   eco_unique_net_names
