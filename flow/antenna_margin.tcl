@@ -44,9 +44,10 @@ proc antenna_margin_span { net } {
   return [expr { ($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# gate pins over the margin: {iterm ratio layer} each; an unparsed report of
-# check_antennas stops the stage
-proc antenna_margin_pins { } {
+# gate pins over the margin: {iterm ratio layer} each, on every net or, with
+# a dictionary of nets, on those; an unparsed report of check_antennas stops
+# the stage
+proc antenna_margin_pins { {only {}} } {
   set block [ord::get_db_block]
   set pins {}
   set ::antenna_margin_checked 0
@@ -56,6 +57,7 @@ proc antenna_margin_pins { } {
   suppress_message ANT 2
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"
+         || ([dict size $only] > 0 && ![dict exists $only [$net getName]])
          || [antenna_margin_span $net] < $::antenna_margin_span } {
       continue
     }
@@ -111,17 +113,34 @@ proc antenna_margin_pins { } {
       lappend pins [list $iterm {*}$value]
     }
   }
+  unsuppress_message ANT 1
+  unsuppress_message ANT 2
   return $pins
 }
 
-# one round: the gates over the margin get diodes where repair is 1; returns
-# the number of gates found
-proc antenna_margin_round { fill_cells log route_args repair } {
+# one round on every net, or on the nets of the dictionary only: a diode
+# beside each gate over the margin; returns the number of gates given a
+# diode, the nets routed again (the diodes' nets and the nets that cross
+# them) and the number of gates found
+proc antenna_margin_round { fill_cells log route_args only } {
   set block [ord::get_db_block]
-  set pins [antenna_margin_pins]
+  set pins [antenna_margin_pins $only]
   puts "eco: antenna margin: [llength $pins] gates over $::antenna_margin_ratio without a diffusion, of $::antenna_margin_checked nets checked"
-  if { [llength $pins] == 0 || !$repair } {
-    return [llength $pins]
+  # a gate that a diode of an earlier round did not bring under the margin
+  # gets no second one
+  set found [llength $pins]
+  set pins [lmap pin $pins {
+    set iterm [lindex $pin 0]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [dict exists $::antenna_margin_tried $name] } {
+      puts [format "eco: antenna margin: %s still %.2f at %s after its diode" $name {*}[lrange $pin 1 2]]
+      continue
+    }
+    dict set ::antenna_margin_tried $name 1
+    set pin
+  }]
+  if { [llength $pins] == 0 } {
+    return [list 0 {} $found]
   }
   remove_fillers
   set present [inst_names]
@@ -148,10 +167,35 @@ proc antenna_margin_round { fill_cells log route_args repair } {
   global_route -start_incremental
   set diode_nets [reroute_nets_of $diodes]
   set crossing [make_way $diodes {}]
+  set rerouted {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" } {
+      dict set rerouted [$net getName] 1
+    }
+  }
   puts "eco: antenna margin: [llength $diodes] diodes on $diode_nets nets, $crossing nets that cross them routed again"
   filler_placement $fill_cells
   global_connect
   global_route -end_incremental
   detailed_route_eco $log {*}$route_args
-  return [llength $pins]
+  return [list [llength $pins] $rerouted $found]
+}
+set ::antenna_margin_tried {}
+
+# Rounds until a check of every net finds no new gate over the margin: after
+# a round only the nets that it routed again are checked, and once those
+# pass, every net again, since the router may also have moved others. Returns
+# the number of gates left over the margin.
+proc antenna_margin_repair { fill_cells log route_args } {
+  set only {}
+  for { set round 0 } { $round < 8 } { incr round } {
+    lassign [antenna_margin_round $fill_cells $log $route_args $only] repaired rerouted found
+    if { $repaired == 0 && [dict size $only] == 0 } {
+      return $found
+    }
+    set only $rerouted
+  }
+  set left [llength [antenna_margin_pins]]
+  puts "eco: antenna margin: $left gates over $::antenna_margin_ratio after $round rounds"
+  return $left
 }

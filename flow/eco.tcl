@@ -692,14 +692,8 @@ check_antennas
 if { ![info exists ::env(ECO_LOCKED)] } {
   source $project_dir/eco/make_way.tcl
   source $project_dir/flow/antenna_margin.tcl
-  # two rounds of repair, and a third check
-  for { set round 0 } { 1 } { incr round } {
-    set found [antenna_margin_round $::env(FILL_CELLS) $work.route.log $route_args [expr { $round < 2 }]]
-    if { $found == 0 || $round == 2 } {
-      break
-    }
-  }
-  puts "eco: antenna margin: $found gates left over $::antenna_margin_ratio"
+  set left [antenna_margin_repair $::env(FILL_CELLS) $work.route.log $route_args]
+  puts "eco: antenna margin: $left gates left over $::antenna_margin_ratio"
   check_antennas
 }
 
