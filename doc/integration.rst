@@ -8,9 +8,9 @@ functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
 Every measured figure here names the run that made it. The sections after
-this one give release 1.4, from run ``c9`` (the committed flow with its ECO
-stage) and the sign-off of that run in both variants, unless they name
-another run. The views are made again from the final database by ``make
+this one give release 1.4, from run ``c9`` (the flow and ECO stage of commit
+1978c4b) and the sign-off of that run in both variants, unless they name
+another run. Release 1.4 is not signed off (README). The views are made again from the final database by ``make
 handoff``.
 
 Release 1.4

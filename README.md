@@ -43,23 +43,29 @@ stay as they were.
 | H1: a frame whose K28.5 was the second miss in a row still dropped its slot 0, which `loc_dl` sent after the relock | the upstream deframer presents no slot of a frame that returns it to hunt at word 0 | `test=relock` |
 | H2: with `UL_OFFSET` 65, an HFN step onto a pending commit's target sent slots 0 to 2 of the TX frame X = 0 from the old table | the uplink engine takes the next TX frame number from the upstream deframer, so the swap is decided before slot 0 is read | `test=stale` |
 
-Release 1.4 is signed off by run c9: `make signoff` on one clean checkout
-(build/ an empty link under `/var/cache`, the locked limits beside the
-checkout), run in three parts. The flow to the clock tree ran at commit
-4ebd5b9 and the global route, detailed route and a first ECO stage at
-c6a7662, whose sign-off failed `electrical` on 36 SRAM inputs and was
-stopped. The ECO stage and finishing ran again at commit 1978c4b, followed by
-both sign-off variants and the own checks (`SIGNOFF_FROM=signoff`). The flow
-scripts of the stages before the ECO are the same at 1978c4b, but a clean
-`make signoff` of 1978c4b in one piece was not run (`runs/closure_c9.rst`).
-It gave SIGNOFF PASS for `adm-func` and `adm-shift`, 29 checks passed each,
-with DRC (862 rules of the kit's deck, 0 violations) and LVS clean and the
-lock compared and passed, with `--record` (`runs/signoff.csv`). Of the 20
-steps after the flow (both variants and the project's own checks on the
-final database), 18 passed and none failed, and two stand as listed misses
-of `signoff/pending`: the diode distance at 34 SRAM inputs and the strict
-antenna reading of the GDS (below). The commits after 1978c4b change only
-records and documents.
+Release 1.4 is not signed off. Its database is that of run c9
+(`runs/closure_c9.rst`), which was not one `make signoff` of one commit: it
+ran on one clean checkout in three parts, the flow to the clock tree at
+commit 4ebd5b9, the global route, detailed route and a first ECO stage at
+c6a7662 (whose sign-off failed `electrical` on 36 SRAM inputs and was
+stopped), and the ECO stage, finishing and both sign-off variants with the
+own checks (`SIGNOFF_FROM=signoff`) at 1978c4b. That sign-off gave SIGNOFF
+PASS for `adm-func` and `adm-shift`, 29 checks passed each, with DRC (862
+rules of the kit's deck, 0 violations) and LVS clean and the lock compared
+and passed, with `--record` (`runs/signoff.csv`). Of the 20 steps after the
+flow, 18 passed and two stand as listed misses of `signoff/pending`:
+
+- the diodes at the SRAM pins (`tests/macro_diodes.tcl`): 34 of the 1,916
+  SRAM inputs have their nearest diode 60 to 93.3 um away, over the 60 um
+  allowed;
+- the kit's antenna deck read strictly on the GDS
+  (`tests/antenna_strict/run.sh`): two gates of logic cells at 201.1 and
+  200.4 against 200.
+
+Since run c9 the ECO stage keeps every antenna diode in its place while it
+legalizes its own cells, and gives a diode to each gate within 10% of the
+antenna ratio where `check_antennas` sees no diffusion
+(`flow/antenna_margin.tcl`); run c9's database was made before both.
 
 The table gives each target against run c9 (sign-off in both variants and
 the project's own checks on its final database).
