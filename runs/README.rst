@@ -321,6 +321,9 @@ give the tool's lines, the cause and the fix.
      - 1,313,867
      - closure_c9.rst, antenna_strict.rst, layout_c9.png, ir/c9_*.png
 
+Trials of the ECO stage's antenna margin on run c9's start database (e1, e2)
+and the stopped clean run c10 are recorded in antenna_margin_trials.rst.
+
 The clock tree and routing trials f1 to f5 on the r1 placement, which shaped
 the hooks after placement, are recorded in cts_trials.rst.
 
