@@ -8,9 +8,9 @@ functions and registers are described in the interface manual, and frame
 formats and timing rules in the specification.
 
 Every measured figure here names the run that made it. The sections after
-this one give release 1.4, from run ``c9`` (the flow and ECO stage of commit
-1978c4b) and the sign-off of that run in both variants, unless they name
-another run. Release 1.4 is not signed off (README). The views are made again from the final database by ``make
+this one give release 1.4, from run ``c11`` (``make signoff`` of commit
+d30d22f) and the sign-off of that run in both variants, unless they name
+another run. The views are made again from the final database by ``make
 handoff``.
 
 Release 1.4
@@ -33,8 +33,9 @@ read again, and what stays:
   not recorded in ``DN_RX_ARRIVAL`` (specification, section Downstream RX
   read pattern), which only a ``DN_RX_OFFSET`` outside its rule allows.
 - The netlist, GDS, Liberty views, parasitics and port constraints are made
-  from run ``c9``'s database, with the figures of the sections below. The
-  netlist has 2,719 antenna diodes, 2,412 of them beside SRAM pins.
+  from run ``c11``'s database, with the figures of the sections below. The
+  database has 2,815 antenna diodes, 2,412 of them beside SRAM pins and 42
+  beside gates that came within 10% of the antenna ratio.
 - The chain definitions are unchanged: the placement repeats that of run
   ``c8``, and the chains are 668 to 701 flops in groups of 24.60 to 25.77%
   (section Scan).
@@ -43,11 +44,11 @@ Outline and keep-out
 --------------------
 
 The die is 2,397.60 by 1,712.34 um (4,105,506 um2), the die area of the run
-``c9`` database. The origin is the southwest corner and the block is placed
+``c11`` database. The origin is the southwest corner and the block is placed
 unrotated.
 
 The keep-out at the northeast corner is a quarter of the width by a third of
-the height, snapped to the site and row grid: in run ``c9`` it runs from
+the height, snapped to the site and row grid: in run ``c11`` it runs from
 (1,798.08, 1,141.56) to the northeast corner, 599.52 by 570.78 um. The block
 has no cells, routing or supply shapes there on any layer, and the abstract
 has no obstruction there. It is reserved for the chip's jitter-cleaning PLL,
@@ -63,7 +64,7 @@ Pins
 Every signal pin is a 0.2 by 1.0 um rectangle that touches the die edge. The
 pins are spread over the middle of their stretch of edge.
 
-.. list-table:: Signal pins of run c9
+.. list-table:: Signal pins of run c11
    :header-rows: 1
 
    * - edge
@@ -114,10 +115,10 @@ three on the north edge west of the keep-out and two on the south edge. Each
 via array on every tap. The block has no other supply pin and no ring.
 
 The currents are those of the static IR analysis of the sign-off of run
-``c9``: the func variant runs ``test=workload`` (92.7 mW) and the shift
+``c11``: the func variant runs ``test=workload`` (92.7 mW) and the shift
 variant ``test=shift_random`` (44.6 mW), at the slow corner (1.08 V, 125 C).
 
-.. list-table:: Supply taps and their currents, run c9
+.. list-table:: Supply taps and their currents, run c11
    :header-rows: 1
 
    * - rail
@@ -181,7 +182,7 @@ With every tap held at its nominal voltage, the block's own worst drop is the
 share of that budget that it takes, and the chip's grid and package must stay
 within the rest.
 
-.. list-table:: Worst static drop inside the block, run c9, slow corner
+.. list-table:: Worst static drop inside the block, run c11, slow corner
    :header-rows: 1
 
    * - workload
@@ -212,7 +213,7 @@ within the rest.
 
 The specification limits the block's drop to 1.6% at the workload's power,
 so that it stays within the 2% at 1.25 times that power. The worst drop of run
-``c9`` (1.03% on ``VSS``) becomes 1.28% at 1.25 times the power, 64% of the
+``c11`` (1.03% on ``VSS``) becomes 1.28% at 1.25 times the power, 64% of the
 budget, which leaves 0.72% (7.8 mV) for the chip's grid and package.
 
 Clocks and port budgets
@@ -298,7 +299,7 @@ from the port to the first register or from the last register to the port,
 clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
 ``tst_mode`` and ``tst_se`` are static in every mode.
 
-.. list-table:: Clock arrival at the reference register of each budget, run c9 (ns)
+.. list-table:: Clock arrival at the reference register of each budget, run c11 (ns)
    :header-rows: 1
 
    * - clock
@@ -306,9 +307,9 @@ clock latency not counted, and the resets and ``tst_mbist_start`` are not held.
      - typical
      - fast
    * - ``clk_core``
-     - 1.88 to 2.08
+     - 1.88 to 2.07
      - 1.22 to 1.36
-     - 0.86 to 0.95
+     - 0.85 to 0.95
    * - ``clk_up``
      - 1.10 to 1.21
      - 0.71 to 0.78
@@ -400,10 +401,10 @@ Scan
 ----
 
 The block has 16 chains on ``tst_si[15:0]`` and ``tst_so[15:0]``. Chains 4g to
-4g+3 form group g and shift on ``shift_clk{g}``. Run ``c9`` has 10,870 scan
+4g+3 form group g and shift on ``shift_clk{g}``. Run ``c11`` has 10,870 scan
 flops and 39 lockup latches.
 
-.. list-table:: Chains of run c9
+.. list-table:: Chains of run c11
    :header-rows: 1
 
    * - group
@@ -434,14 +435,14 @@ order, both as JSON and as a DEF ``SCANCHAINS`` section.
 
 The tester holds ``tst_mode`` at 1 and applies ``rst_tst_n`` while ``clk_tst``
 is stopped. With ``tst_se`` at 1, every four ``clk_tst`` cycles shift one bit
-into every chain, so a load of the longest chain of run ``c9`` takes 701
+into every chain, so a load of the longest chain of run ``c11`` takes 701
 divider cycles (28.0 us at 100 MHz). The divider state is output on
 ``tst_phase``.
 
 To capture, the tester stops ``clk_tst`` after the last ``shift_clk3`` edge,
 sets ``tst_se`` to 0 and waits at least the slow-corner delay of the
-``tst_se`` net plus 10 ns before the next edge. In run ``c9`` that delay is
-6.76 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
+``tst_se`` net plus 10 ns before the next edge. In run ``c11`` that delay is
+6.75 ns (sign-off parasitics, driven by ``sg13g2_buf_2``), so the wait is
 at least 16.8 ns. One divider cycle then gives each group its capture
 edge in turn. The tester stops ``clk_tst`` again, sets ``tst_se`` to 1, waits
 as before and unloads the chains while it loads the next pattern. The
@@ -561,7 +562,7 @@ The check reads the abstract back against the final database and the pin plan
 of the floorplan, and times each port of the func and shift views in a
 wrapper of one instance against the block's own timing at the slow and fast
 corners, the late library for setup and the early one for hold. On the views
-of run ``c9`` all 1,802 abstract checks pass and every port agrees within
+of run ``c11`` all 1,802 abstract checks pass and every port agrees within
 0.3 ps (func slow corner; 0.2 ps at the fast corner, 0.1 ps for the scan
 ports), against the check's 15 ps. With the late library
 read for hold as well, as the views of run ``c2`` had to be, the slow corner
@@ -572,10 +573,10 @@ early slow shift view 30 ps later and must fail.
 Not checked
 -----------
 
-- The figures are those of run ``c9`` (``runs/closure_c9.rst``). Its
+- The figures are those of run ``c11`` (``runs/closure_c11.rst``). Its
   sign-off found no slack or electrical miss in either variant: the worst
-  setup slack is +0.070 ns (func, slow corner), and the worst hold slack
-  +0.027 ns in func and +0.076 ns in shift and capture (fast corner). Both
+  setup slack is +0.074 ns (func, slow corner), and the worst hold slack
+  +0.034 ns in func and +0.074 ns in shift and capture (fast corner). Both
   variants gave SIGNOFF PASS, with DRC and LVS clean.
 - The clock arrivals of the test modes, the ideal-clock error, the derate
   cost and the spread between the earliest and the latest clock to output
@@ -585,14 +586,10 @@ Not checked
   the sign-off's parasitics, not on every port.
 - The abstract has no antenna figures, so the chip's antenna check does not
   see the block's gates behind its input pins.
-- Every SRAM input of run ``c9`` passes the antenna ratio of 200 with the
-  SRAMs' own part behind the pin counted. The kit's antenna rule, read with
-  a diffusion counted only where the metal made so far joins it, finds two
-  gates of logic cells just over it (201.1 and 200.4,
-  ``runs/antenna_strict.rst``), which the sign-off's check passes. Not
-  repaired.
-- 34 of the 1,916 SRAM input pins of run ``c9`` have their nearest diode 60
-  to 93.3 um away, over the 60 um that the project's check allows.
+- Every SRAM input of run ``c11`` passes the antenna ratio of 200 with the
+  SRAMs' own part behind the pin counted, and the kit's antenna rule, read
+  with a diffusion counted only where the metal made so far joins it, finds
+  no gate over 200 (``runs/antenna_strict.rst``).
 - The port check compares the views at an output load of 1 fF. The slope of
   the func views' load tables is the tool's and was not compared with the
   block's own timing. The shift views' tables were measured at each load.

@@ -311,7 +311,7 @@ give the tool's lines, the cause and the fix.
      - 1,309,130
      - closure_c8.rst, layout_c8.png, ir/c8_*.png
    * - ``c9``
-     - 4ebd5b9 to 1978c4b, release 1.4 (diodes at the SRAM pins); ``make signoff`` of one checkout in three parts (closure_c9.rst)
+     - 4ebd5b9 to 1978c4b, diodes at the SRAM pins; ``make signoff`` of one checkout in three parts, not the release (closure_c9.rst)
      - GDS, whole sign-off in both variants, own checks, hand-off
      - +0.070 (func); +0.425 in shift and capture
      - 0
@@ -320,6 +320,16 @@ give the tool's lines, the cause and the fix.
      - 0 router, 0 antenna; DRC and LVS in closure_c9.rst
      - 1,313,867
      - closure_c9.rst, antenna_strict.rst, layout_c9.png, ir/c9_*.png
+   * - ``c11``
+     - d30d22f, release 1.4 (the ECO stage holds the diodes and repairs gates within 10% of the antenna ratio); ``make signoff`` from a clean checkout of that commit
+     - GDS, whole sign-off in both variants, own checks, hand-off
+     - +0.074 (func); +0.402 in shift and capture
+     - 0
+     - +0.034 (func, fast)
+     - 0
+     - 0 router, 0 antenna, strict antenna deck 0 gates over 200; DRC and LVS in closure_c11.rst
+     - 1,313,867
+     - closure_c11.rst, antenna_strict.rst, antenna_margin_trials.rst, layout_c11.png, ir/c11_*.png
 
 Trials of the ECO stage's antenna margin on run c9's start database (e1, e2)
 and the stopped clean run c10 are recorded in antenna_margin_trials.rst.

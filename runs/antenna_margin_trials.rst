@@ -7,9 +7,12 @@ stopped. The ECO stage holds every antenna diode in place while it legalizes
 its own cells, and gives a diode to each gate within 10% of the antenna
 ratio where ``check_antennas`` sees no diffusion (``flow/antenna_margin.tcl``).
 
-The stages before the ECO stage have the same scripts as in run c9 and repeat
-exactly at 12 threads: run c10 gave the same first antenna-margin round as
-run e1, which started from run c9's ``5_3_fillcell.odb``.
+The stages before the ECO stage have the same scripts as in run c9. Runs c10
+and c11 (``closure_c11.rst``), from clean checkouts at 12 threads, gave the
+same ECO-stage figures as run e1, which started from run c9's
+``5_3_fillcell.odb``, up to its first antenna-margin round: the same hold
+endpoint, 238 drivers resized, 1,863 nets routed again, antenna rounds of
+40, 7 and 1 nets, and the same 38 gates over 180.
 
 - Run e1, ``make eco`` of commit fdebe59 (12 threads, 107 minutes beside run
   c10). With the diodes held in place the legalization left all 2,300 pins

@@ -125,8 +125,9 @@ The databases of release 1.2 are routed anew, so other nets meet the ratio.
 
 On run c6's database three pins were over (206.6 at ``u_cwd``'s
 ``A_ADDR[4]``, 205.7 at ``u_dlr1``'s ``A_ADDR[4]``, 201.4 at ``u_cwd``'s
-``A_DIN[10]``). ``make signoff`` runs ``pins.sh`` as a step, which stands as a
-listed miss under the ``adm:antenna`` row of ``signoff/pending``.
+``A_DIN[10]``). ``make signoff`` runs ``pins.sh`` as a step, which stood as a
+listed miss of that release under the ``adm:antenna`` row of
+``signoff/pending``.
 
 Release 1.3
 -----------
@@ -151,8 +152,8 @@ within 0.4::
    antenna strict: 4 gate polygons over 200
    antenna strict: 0 passed, 1 failed
 
-The ``pins.sh`` step stands as the listed miss of ``make signoff`` under the
-``adm:antenna`` row of ``signoff/pending``.
+The ``pins.sh`` step stood as the listed miss of that release's ``make
+signoff`` under the ``adm:antenna`` row of ``signoff/pending``.
 
 Release 1.4
 -----------
@@ -181,8 +182,9 @@ the 2,300 pins has a diode on its net within 60 um::
 Every pin of the final database has a diode on its net, the farthest 93.3 um
 away. The ECO stage legalized its new cells and its 238 larger drivers, among
 them 121 slew buffers and 121 diodes beside SRAM pins, and pushed 34 of the
-flow's diodes past 60 um, 30 of them along the pin edge of ``u_dlr0``. The row
-``macro_diodes`` of ``signoff/pending`` lists this.
+flow's diodes past 60 um, 30 of them along the pin edge of ``u_dlr0``; the
+step stood as a listed miss of run c9 under the row ``macro_diodes`` of
+``signoff/pending``.
 
 ``pins.sh`` on the final database of run c9 finds no SRAM input over the
 ratio::
@@ -205,10 +207,37 @@ The first pair lies in the scan flop ``u_lul0.dout[19]`` (``sg13g2_sdfrbpq_1``),
 21 um above ``u_lul0``, the second in the clock mux cell
 ``u_clk_rst.u_cmux_up1.u_cell`` (``sg13g2_mux2_2``). At those metal levels the
 gates' nets reach them before a diffusion is joined. Sign-off's antenna group
-and the flow's repair passed both nets. They are not repaired, and the
-``adm:antenna`` row of ``signoff/pending`` states them.
+and the flow's repair passed both nets. They stood as a listed miss of run
+c9 under the ``adm:antenna`` row of ``signoff/pending``.
 
 On the GDS of the first ECO of run c9 (c9a, ``closure_c9.rst``) the same
 deck found one logic gate, the ``A`` input of a ``sg13g2_nor3_1`` at 200.3,
 first over at Metal2. The second ECO routed 2,019 nets again, so other nets
 meet the ratio, as the SRAM inputs did from release to release.
+
+Release 1.4, run c11
+--------------------
+
+Run c11 (``closure_c11.rst``) is release 1.4's database. Its ECO stage holds
+every antenna diode in place while it legalizes its own cells, so the final
+database keeps every pin within reach::
+
+   macro diodes: 2300 pins, 0 without a diode, farthest diode 58.6 um from its pin
+
+The kit's deck read strictly puts a gate over 200 where ``check_antennas``
+reads about 1% less and sees no diffusion at that level (run c9: 201.1
+against 198.6, 200.4 against 198.2). The ECO stage's last step
+(``flow/antenna_margin.tcl``) reads ``check_antennas -net NET -verbose`` for
+every net of 60 um or more and gives a diode to each gate over 180 at a metal
+level whose required ratio is 200, the rule without a diffusion; it checks
+the nets that it routed again and then every net, until no new gate is over
+180. On run c11 it placed 42 diodes in three rounds; one gate stays at 193.0
+at Metal2 (``u_dl_remap.data0_q[22]``, ``D``), whose diode joined the net
+above that level. On run c11's final database and GDS::
+
+   antenna macro pins: 1916 pins, 0 over the required ratio
+   antenna strict: 0 items, no gate over 200
+   antenna strict: 1 passed, 0 failed
+
+Sign-off's antenna group passed in both variants (0 nets break an antenna
+rule).

@@ -3,8 +3,9 @@ Closure run c9
 
 Release 1.4 keeps the RTL of release 1.3 and puts an antenna diode beside
 every SRAM input pin and every cell input that an SRAM output drives
-(``antenna_strict.rst``). Run c9 is the release. It is ``make signoff`` from a
-clean checkout, with ``build/`` an empty link under ``/var/cache``, the locked
+(``antenna_strict.rst``). Run c9 was made for the release, but release 1.4
+is run c11 (``closure_c11.rst``). Run c9 is ``make signoff`` from a clean
+checkout, with ``build/`` an empty link under ``/var/cache``, the locked
 limits beside the checkout, 12 flow threads and seven sign-off jobs a variant.
 It ran in three parts on the same checkout:
 
@@ -140,7 +141,7 @@ is 6.76 ns at the slow corner, so the tester's wait is at least 16.8 ns.
 
 The diode check finds 34 SRAM inputs whose diode is 60 to 93.3 um away, and
 the strict antenna deck two logic gates at 201.1 and 200.4
-(``antenna_strict.rst``). Both stand under their rows of
+(``antenna_strict.rst``). Both stood as listed misses under their rows of
 ``signoff/pending``. The diode check's bad input, one diode taken away,
 raised the count to 35 and failed.
 

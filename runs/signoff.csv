@@ -5,38 +5,38 @@ adm-func,bench_full_load_start_ns,708621
 adm-func,bench_shift_end_ns,36075
 adm-func,bench_shift_start_ns,28065
 adm-func,bench_slots_per_kcycle,1000
-adm-func,cell_area_um2,1.32867e+06
+adm-func,cell_area_um2,1.32919e+06
 adm-func,core_area_um2,3.87484e+06
 adm-func,die_area_um2,4.10551e+06
-adm-func,excepted_endpoints,32367
+adm-func,excepted_endpoints,32383
 adm-func,exceptions,28
-adm-func,hold_slack_ns,0.027159
+adm-func,hold_slack_ns,0.033914
 adm-func,max_delays_ns,8
 adm-func,period_ns,8.695
-adm-func,power_mw,92.7382
-adm-func,setup_slack_ns,0.069539
+adm-func,power_mw,92.7428
+adm-func,setup_slack_ns,0.073672
 adm-func,synth_cells,103169
-adm-func,timed_endpoints,89070
-adm-func,wire_length_um,4.09445e+06
+adm-func,timed_endpoints,89081
+adm-func,wire_length_um,4.09284e+06
 adm-shift,bench_cycles,7668
 adm-shift,bench_full_load_end_ns,775288
 adm-shift,bench_full_load_start_ns,708621
 adm-shift,bench_shift_end_ns,36075
 adm-shift,bench_shift_start_ns,28065
 adm-shift,bench_slots_per_kcycle,1000
-adm-shift,cell_area_um2,1.32867e+06
+adm-shift,cell_area_um2,1.32919e+06
 adm-shift,core_area_um2,3.87484e+06
 adm-shift,die_area_um2,4.10551e+06
-adm-shift,excepted_endpoints,32367
+adm-shift,excepted_endpoints,32383
 adm-shift,exceptions,28
-adm-shift,hold_slack_ns,0.027159
+adm-shift,hold_slack_ns,0.033914
 adm-shift,max_delays_ns,8
 adm-shift,period_ns,8.695
-adm-shift,power_mw,44.5551
-adm-shift,setup_slack_ns,0.069539
+adm-shift,power_mw,44.5561
+adm-shift,setup_slack_ns,0.073672
 adm-shift,synth_cells,103169
-adm-shift,timed_endpoints,89070
-adm-shift,wire_length_um,4.09445e+06
+adm-shift,timed_endpoints,89081
+adm-shift,wire_length_um,4.09284e+06
 adm_slip-func,bench_cycles,7667
 adm_slip-func,bench_full_load_end_ns,616173
 adm_slip-func,bench_full_load_start_ns,549507

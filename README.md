@@ -11,7 +11,7 @@ and repair scripts. RTL changes need a reason from a report, a review or a
 failing test, and the design review records each (specification, section RTL
 freeze).
 
-![routed layout of run c9](runs/layout_c9.png)
+![routed layout of run c11](runs/layout_c11.png)
 
 ## Release 1.4
 
@@ -24,9 +24,14 @@ part out (`runs/antenna_strict.rst`). Every SRAM input pin and every cell
 input that an SRAM output drives now has an antenna diode beside it
 (`flow/macro_diodes.tcl`). The flow adds them after the global route's last
 repair and again in the ECO stage for pins that its repairs move to nets of
-their own. The ECO stage also makes every buffer or inverter that drives an
-SRAM input over 0.3 ns at the slow corner a size 8, since the diodes slow
-those nets more at sign-off than in the stage's own extraction.
+their own. The ECO stage holds every diode in its place while it legalizes
+its own cells, so that none is pushed away from its pin. It makes every
+buffer or inverter that drives an SRAM input over 0.3 ns at the slow corner a
+size 8, since the diodes slow those nets more at sign-off than in the stage's
+own extraction. Last, it gives a diode to each gate whose cumulative antenna
+ratio comes within 10% of 200 at a metal level where `check_antennas` sees no
+diffusion (`flow/antenna_margin.tcl`), since the kit's rule read strictly
+gives about 1% more there, and checks every net again until none is left.
 
 The bench now checks `DN_RX_ARRIVAL` to the exact core-frame cycle and the
 restart of the TX frames after a loss of upstream hyperframe sync to the
@@ -43,43 +48,32 @@ stay as they were.
 | H1: a frame whose K28.5 was the second miss in a row still dropped its slot 0, which `loc_dl` sent after the relock | the upstream deframer presents no slot of a frame that returns it to hunt at word 0 | `test=relock` |
 | H2: with `UL_OFFSET` 65, an HFN step onto a pending commit's target sent slots 0 to 2 of the TX frame X = 0 from the old table | the uplink engine takes the next TX frame number from the upstream deframer, so the swap is decided before slot 0 is read | `test=stale` |
 
-Release 1.4 is not signed off. Its database is that of run c9
-(`runs/closure_c9.rst`), which was not one `make signoff` of one commit: it
-ran on one clean checkout in three parts, the flow to the clock tree at
-commit 4ebd5b9, the global route, detailed route and a first ECO stage at
-c6a7662 (whose sign-off failed `electrical` on 36 SRAM inputs and was
-stopped), and the ECO stage, finishing and both sign-off variants with the
-own checks (`SIGNOFF_FROM=signoff`) at 1978c4b. That sign-off gave SIGNOFF
-PASS for `adm-func` and `adm-shift`, 29 checks passed each, with DRC (862
-rules of the kit's deck, 0 violations) and LVS clean and the lock compared
-and passed, with `--record` (`runs/signoff.csv`). Of the 20 steps after the
-flow, 18 passed and two stand as listed misses of `signoff/pending`:
+Release 1.4 is commit d30d22f, signed off by run c11: `make signoff` from a
+clean checkout of that commit in one piece (build/ an empty link under
+`/var/cache`, the locked limits beside the checkout, 12 flow threads), with
+nothing in the checkout changed while it ran (`runs/closure_c11.rst`). It
+gave SIGNOFF PASS for `adm-func` and `adm-shift`, 29 checks passed each, with
+DRC (862 rules of the kit's deck, 0 violations) and LVS clean and the lock
+compared and passed, with `--record` (`runs/signoff.csv`), and all 23 steps
+of `make signoff` (the flow's three and the 20 after it) passed, none of them
+a listed miss, in 5 h 35 min. The commits after d30d22f
+change only records and documents. Run c9 (`runs/closure_c9.rst`), an
+earlier layout of the release made in three parts on one checkout, is not
+the release.
 
-- the diodes at the SRAM pins (`tests/macro_diodes.tcl`): 34 of the 1,916
-  SRAM inputs have their nearest diode 60 to 93.3 um away, over the 60 um
-  allowed;
-- the kit's antenna deck read strictly on the GDS
-  (`tests/antenna_strict/run.sh`): two gates of logic cells at 201.1 and
-  200.4 against 200.
-
-Since run c9 the ECO stage keeps every antenna diode in its place while it
-legalizes its own cells, and gives a diode to each gate within 10% of the
-antenna ratio where `check_antennas` sees no diffusion
-(`flow/antenna_margin.tcl`); run c9's database was made before both.
-
-The table gives each target against run c9 (sign-off in both variants and
+The table gives each target against run c11 (sign-off in both variants and
 the project's own checks on its final database).
 
-| target | limit | measured (run c9) | state |
+| target | limit | measured (run c11) | state |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | func setup +0.070 ns at the slow corner (0.8% of the period; `u_cfg.u_regs.ul_offset_q[3]` to `u_tul1.u_macro/A_MEN`), typical and fast corners met | met |
-| setup in shift and capture | no miss | +0.425 ns at the slow corner | met |
-| hold in func, shift and capture | no miss at any corner | +0.027 ns func (`u_ulr0.bist_din_q` to `u_ulr0.u_macro/A_BIST_DIN[26]`), +0.076 ns shift and capture, at the fast corner | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items); worst SRAM input 0.486 ns against 0.595 ns | met |
+| clock | 115 MHz (8.695 ns) | func setup +0.074 ns at the slow corner (0.8% of the period; `u_up_deframer.frm_x[0]` to `u_tul1.u_macro/A_MEN`), typical and fast corners met | met |
+| setup in shift and capture | no miss | +0.402 ns at the slow corner | met |
+| hold in func, shift and capture | no miss at any corner | +0.034 ns func (`u_dn_framer.wr_wait_x_q[4]` to `u_cwu.u_macro/A_ADDR[4]`), +0.074 ns shift and capture, at the fast corner | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner in either variant (28 of 28 items); worst SRAM input 0.499 ns against 0.595 ns | met |
 | hold buffers | under 10% of cell area | 609 hold cells, 607 of the flow's stages and 2 of the ECO stage, 0.76% (`tests/hold_area.tcl`) | met |
 | static IR drop at the slow corner (1.08 V, 125 C) | 1.6% a rail (the requirements' 2% at 1.25 times the power) | 1.03% func (`VSS`, 11.1 mV, `test=workload`, 92.7 mW), 0.47% shift (`VSS`, 5.1 mV, `test=shift_random`, 44.6 mW) | met |
-| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; SRAM inputs with their own antenna ratio added 0 of 1,916 over 200 (`tests/antenna_strict/pins.sh`); the kit's antenna deck read strictly 2 logic gates at 201.1 and 200.4 (`tests/antenna_strict/run.sh`) | met by sign-off; strict antenna reading open (below) |
-| antenna diodes at the SRAMs | a diode within 60 um of every SRAM input and of every cell input that an SRAM output drives | 2,266 of 2,300 pins; 34 SRAM inputs with their diode 60 to 93.3 um away (`tests/macro_diodes.tcl`) | open (below) |
+| routing, antennas, LVS | clean | router 0 violations, antennas 0 by sign-off's check, LVS 12 of 12 items; SRAM inputs with their own antenna ratio added 0 of 1,916 over 200 (`tests/antenna_strict/pins.sh`); the kit's antenna deck read strictly, no gate over 200 (`tests/antenna_strict/run.sh`) | met |
+| antenna diodes at the SRAMs | a diode within 60 um of every SRAM input and of every cell input that an SRAM output drives | 2,300 of 2,300 pins, the farthest diode 58.6 um away (`tests/macro_diodes.tcl`) | met |
 | DRC (kit deck) | clean | 862 rules of the kit's deck, 0 violations in both variants | met |
 | die area | at most 4,110,000 um2 | 2,397.60 x 1,712.34 um, 4,105,506 um2, fixed in `flow/floorplan.tcl` | met |
 | cells | about 31,000; 62,000 planned in the locked limits, at most 93,000 in the sign-off size check | 50,632 logic cells, 10,878 registers (sign-off size check, antenna diodes not counted), 103,169 after synthesis | met against the limit, over the estimate (specification, section Size) |
@@ -88,7 +82,7 @@ the project's own checks on its final database).
 | scan shift, load, capture and unload on the final netlist | every chain, every check | 16 of 16 chains, 103 of 103 checks, bad inputs caught | met |
 | global-route overflow | 0 | 0 | met |
 | throughput | 990 slots per 1,000 cycles | 1,000 (sign-off bench) | met |
-| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (25.7 s of simulation in the func variant), 24 of 24 gate-level items | met |
+| testbench on the RTL and both netlists | every run passes | 12 of 12 runs on the RTL (47.3 s of simulation in the func variant), 24 of 24 gate-level items | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | met |
 | forwarding latency | at most 11 cycles, identical after resets and relocks | at most 10, one value a path over 80 epochs | met |
@@ -96,20 +90,12 @@ the project's own checks on its final database).
 
 Seen and left open:
 
-- The kit's antenna rule, read with a diffusion counted only where the metal
-  made so far joins it (`tests/antenna_strict/run.sh`), finds two gates of
-  logic cells just over the ratio of 200 on run c9's GDS: 201.1 in the scan
-  flop `u_lul0.dout[19]` and 200.4 in the clock mux `u_clk_rst.u_cmux_up1`.
-  No SRAM input is over it (`tests/antenna_strict/pins.sh`, 0 of 1,916).
-  Sign-off's antenna check passes both nets. `signoff/pending` lists the item
-  with a `tool:` reason, and the step stands as a listed miss of `make
-  signoff` (`runs/antenna_strict.rst`).
-- 34 of the 1,916 SRAM input pins have their nearest diode 60 to 93.3 um
-  away, over the 60 um that `tests/macro_diodes.tcl` allows, 30 of them along
-  the pin edge of `u_dlr0` (run c9). After the global route every pin had its
-  diode within 58.6 um. The ECO stage's legalization of its buffers and
-  diodes beside the SRAM pins pushed these out. Each pin still has a diode on
-  its net, and `signoff/pending` lists the item under `macro_diodes`.
+- The ECO stage's antenna margin leaves one gate over 180 on run c11, the
+  `D` input of `u_dl_remap.data0_q[22]` at 193.0 on Metal2 by
+  `check_antennas`, whose diode joined its net above that level; the strict
+  deck passes it. The step reads only nets whose pins span 60 um or more (on
+  run c9 no gate of a shorter net came over 100), and its ratio of 180 rests
+  on the two gates of run c9 that the strict deck read about 1% higher.
 - `test=mbist` at seed 32 with `+verilator+rand+reset+2` fails on the RTL and
   bench of release 1.3 as on those of release 1.4: `loc_dl` changes while
   `loc_dl_tvalid` is high and `loc_dl_tready` low (300,456 ns). The seed is
@@ -148,9 +134,10 @@ carry both in their RTL. Releases 1.0 and 1.1 are rebuilt and signed off by
 their records stay in `runs/closure_c3.rst` and `runs/eco_slip.rst`. The
 scripts and patches of that ECO (`eco/rtl.patch`, `eco/tb.patch`,
 `eco/cones.py`, `eco/slip_patch.tcl`, `eco/slip_route.tcl`,
-`eco/make_way.tcl`, `eco/design_json.py`) and its sign-off configuration
+`eco/design_json.py`) and its sign-off configuration
 (`signoff/adm_slip.toml`) stay in the tree outside the build and CI. They run
-at that commit, since the patches no longer apply to `rtl/`.
+at that commit, since the patches no longer apply to `rtl/`. Their routing
+procedures, `eco/make_way.tcl`, are also part of the ECO stage of the flow.
 
 ## Using the repository
 
@@ -182,7 +169,7 @@ SG13G2 kit under `$PDK_ROOT`. `build/` is local and never committed.
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS configuration, the project's hooks and the ECO stage |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `eco/` | the patches and scripts of release 1.1's ECO (run at commit 191822d), and the trial antenna repair |
+| `eco/` | the patches and scripts of release 1.1's ECO (run at commit 191822d), the trial antenna repair, and the routing procedures that the ECO stage uses too |
 | `tests/` | the project's own checks, their bad inputs and test inputs |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures, IR maps and report excerpts |
